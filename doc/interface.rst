@@ -25,7 +25,7 @@ Ports
    * - ``s_samples_tdata``
      - in
      - 32
-     - one complex sample: I in 9..0, Q in 25..16, other bits ignored
+     - one complex sample: I in 9..0, Q in 25..16, and on a slot's first beat the slot number in 31..28. Other bits are ignored
    * - ``s_samples_tvalid``, ``s_samples_tready``
      - in, out
      - 1, 1
@@ -82,7 +82,7 @@ Ports
 Sample stream
 =============
 
-A slot is 5,632 beats: half 0, then half 1, 2,816 beats each. Beat i of a half carries chip i / 8 of antenna i mod 8 (antenna-minor). TUSER is high on the first beat of the slot and low on every other beat. TLAST is high on the last beat of each half (beats 2,815 and 5,631 of the slot) and low on every other beat.
+A slot is 5,632 beats: half 0, then half 1, 2,816 beats each. Beat i of a half carries chip i / 8 of antenna i mod 8 (antenna-minor). TUSER is high on the first beat of the slot and low on every other beat. TLAST is high on the last beat of each half (beats 2,815 and 5,631 of the slot) and low on every other beat. The first beat also carries the slot number in bits 31..28 (see Pairing and hand-over).
 
 Response stream
 ===============
@@ -112,7 +112,11 @@ Configuration words
      - slot enable
      - 0 or 1
    * - 0
-     - 31..14
+     - 17..14
+     - slot number
+     - 0 to 15
+   * - 0
+     - 31..18
      - reserved
      - 0
    * - 1
@@ -120,7 +124,9 @@ Configuration words
      - code of user u, carried to the output's TUSER
      - 0 to 15
 
-K is the number of ones in the mask. The configuration is latched with its slot and travels with it, so the slot's own user count, codes and scale apply to every one of its output beats, whatever slot follows. A slot whose enable is 0 is accepted and paired like any other, but it is not processed and gives no output beat.
+K is the number of ones in the mask. The configuration is latched with its slot and travels with it, so the slot's own user count, codes and scale apply to every one of its output beats, whatever slot follows.
+
+A slot whose enable is 0 is sent in full on both streams, its 5,632 sample beats and its 2 + 248 K response beats, and is paired like any other. It is not processed and gives no output beat.
 
 Soft-decision stream
 ====================
@@ -130,7 +136,9 @@ For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream 
 Pairing and hand-over
 =====================
 
-Each ingress collects one slot at a time. The n-th complete, well-formed sample slot is processed with the n-th complete, well-formed response slot; either may complete first. Processing starts when both are complete and the output unit has read the previous slot's last result from the work memory, and the slot's beats follow the previous slot's beats on the output.
+Each ingress collects one slot at a time, and either may complete first. The front end and the channel estimator number each slot modulo 16, in the first sample beat and in configuration word 0. A complete sample slot and a complete response slot are paired when their numbers are equal. Processing starts when both are complete, their numbers are equal and the output unit has read the previous slot's last result from the work memory, and the slot's beats follow the previous slot's beats on the output.
+
+When both are complete and the numbers differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, and its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
 
 .. list-table::
    :header-rows: 1
@@ -140,20 +148,20 @@ Each ingress collects one slot at a time. The n-th complete, well-formed sample 
      - rule
    * - sample buffers
      - sample ingress, then the slot's processing
-     - the sample port accepts beats from reset, or from the end of the previous slot's copy phase, until its slot is complete. TREADY is low from the second cycle after the slot's last beat until the copy phase of that slot ends
+     - the sample port accepts beats from reset, or from the end of the previous slot's copy phase, until its slot is complete. TREADY is low from the second cycle after the slot's last beat until the copy phase of that slot ends, or until the slot is released unprocessed
    * - response banks
      - response ingress, then the slot's processing
-     - the response port accepts beats from reset, or from the end of the previous slot's second matched filter, until its slot is complete. TREADY is low from the second cycle after the slot's last beat until the second matched filter of that slot ends
+     - the response port accepts beats from reset, or from the end of the previous slot's second matched filter, until its slot is complete. TREADY is low from the second cycle after the slot's last beat until the second matched filter of that slot ends, or until the slot is released unprocessed
    * - work memory
      - one phase at a time
-     - correlation, factor, first matched filter, first half's transform, substitution and output reads, copy, second half's transform, substitution and output reads. The next slot's correlation starts only after the output reads end
+     - correlation, factor, first matched filter, first half's transform, substitution and output reads, copy, second half's transform, substitution and output reads. The copy starts only after the first half's output reads end, and the next slot's correlation only after the second half's, however long the output stream is held
    * - configuration
      - received copy, active copy
      - the received copy is written by the response ingress and moved to the active copy when its slot starts. The output unit reads the active copy
 
 Because TREADY comes from a register, it is still high in the cycle after a slot's last beat. A beat transferred in that cycle is held in the port's skid buffer and is taken as the next beat of the stream, under the rules below, once the port reopens.
 
-A disabled slot releases the sample buffers and the response banks as soon as it starts.
+A disabled slot releases the sample buffers and the response banks as soon as it is paired, and a discarded slot releases its own port's memories as soon as the mismatch is seen. Both ports then reopen within a few cycles.
 
 Malformed streams
 =================
@@ -185,7 +193,7 @@ A malformed slot is dropped by its own ingress and is never processed, and it is
      - TUSER low on the second beat
      - the slot is dropped, and this beat is discarded
    * - responses
-     - mask of zero, or a reserved bit set, in word 0
+     - mask of zero, or a reserved bit (31..18) set, in word 0
      - the slot is dropped after word 1
    * - responses
      - TUSER high on a tap beat
@@ -202,6 +210,23 @@ The rules are checked in the order of the table. A beat that is discarded is sti
 Reset
 =====
 
-Asserting ``rst_n`` clears every unit at once: the slot in progress, any complete slot waiting, the received and active configurations, and any unsent output beats are dropped, and TVALID of the output goes low. Every TREADY is low while the reset is asserted and stays low until the cycle after the synchronised reset releases. The synchroniser releases at the second rising edge of ``clk`` after ``rst_n`` rises, and TREADY rises at the third, so the first beat can be transferred at the fourth. Both input ports then accept the first beat of a new slot.
+A reset clears every unit: the slot in progress, any complete slot waiting, the received and active configurations, and any unsent output beats are dropped. ``rst_n`` is asynchronous to ``clk``, and both its fall and its rise pass a two-flop synchroniser, so every port output changes only just after a rising edge of ``clk``, within the output budget, and the neighbours that keep running are never disturbed. The edges below are counted from the first rising edge that samples the new level of ``rst_n`` (edge 1).
 
-In ``test_mode`` the synchroniser is bypassed and every flop takes its reset straight from ``rst_n``, so TREADY rises at the first rising edge after ``rst_n`` rises and the first beat can be transferred at the second. Everything else works as in functional mode.
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+     - ports
+   * - ``rst_n`` falls
+     - 3
+     - every TREADY and ``m_soft_tvalid`` fall at this edge, and every other flop is cleared just after it. A beat transferred at this edge or before belongs to the dropped slot
+   * - ``rst_n`` rises
+     - 4
+     - every TREADY rises at this edge, so the first beat can be transferred at edge 5. Both input ports then accept the first beat of a new slot
+
+Every TREADY is low from edge 3 of the fall to edge 4 of the rise, so no port accepts a transfer while the logic behind it is in reset. ``rst_n`` must be held low for at least two periods of ``clk``, since a shorter pulse may be missed. At power-up the clock must run while ``rst_n`` is low, and the port outputs are defined from edge 3.
+
+The slot in progress on each input is lost with the reset, and the beats of it that follow are discarded, since they carry no TUSER mark. When only one stream loses its slot, the slot numbers restore the pairing (see Pairing and hand-over).
+
+In ``test_mode`` the synchroniser is bypassed and every flop takes its reset straight from ``rst_n``, so the reset acts at once and TREADY rises at the first rising edge after ``rst_n`` rises. The first beat can be transferred at the second. Everything else works as in functional mode.

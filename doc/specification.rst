@@ -99,6 +99,8 @@ Each bin's K x K Hermitian matrix is factored as A = L L^H with L lower triangul
 
 The loops run in the order written, and every operation is the binary16 operation defined below. The imaginary part of the diagonal accumulator is not used.
 
+The pivot of column l fails when rsqrt_guarded takes its guard, that is when the real part of the accumulated diagonal is zero of either sign, negative, infinite or NaN. r[l] is then 0, so the later columns and the substitution go on as if rank l were absent from that bin, and the other users stay finite. A failed pivot in any of the four bins marks rank l as failed for the whole slot.
+
 Substitution
 ------------
 
@@ -123,6 +125,8 @@ The soft decisions of rank k for symbols 2s and 2s + 1 come from the four bins o
    soft = sat8((S + 2) >>> 2)        (each part)
 
 that is S1 = (V0r - V1i - V2r + V3i) + j (V0i + V1r - V2i - V3r) and S2 = (V0r - V1r + V2r - V3r) + j (V0i - V1i + V2i - V3i). sat8 clamps to -127 .. 127. The integer sums are exact (18 bits).
+
+Every soft decision of a rank marked failed by its pivot is 0 (I and Q) in both halves of the slot. A solution that lacks one bin is distorted, and the decoder must see an erasure rather than confident values.
 
 Number formats
 ==============
@@ -251,7 +255,7 @@ Every read data output goes straight into a register at the macro's pin edge (in
 Schedule
 ========
 
-A slot is processed in the following phases. The next slot starts only when its samples and responses are complete and the output unit has read the previous slot's last result from the work memory.
+A slot is processed in the following phases. The next slot starts only when its samples and responses are complete, their slot numbers are equal, and the output unit has read the previous slot's last result from the work memory. In the same way the copy starts only after the output unit has read the first half's last result, because it writes over the first half's slice values. A held output stream therefore delays the copy and the second half's post-processing, never the data.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +382,7 @@ Clocking, reset and test
 
 There is one clock, ``clk``, at 115 MHz (8.695 ns) in functional mode and 25 MHz in scan shift. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps, with 5% on-chip variation. Every stream is synchronous to ``clk``.
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchroniser. A reset clears every unit, drops the slot in progress (its samples, responses and any unsent results) and holds every ready low until the cycle after the synchronised reset releases. In ``test_mode`` the flops take their reset straight from ``rst_n``.
+``rst_n`` is asynchronous to ``clk``. Its fall and its rise both pass a two-flop synchroniser, whose output drives a third flop, the block's internal reset. The port registers that drive TREADY and TVALID are cleared synchronously by the synchroniser's output, at the same edge at which the internal reset clears every other flop, so the ports change only at clock edges and within their output budget. A reset drops the slot in progress (its samples, responses and any unsent results) and holds every ready low until the cycle after the internal reset releases. In ``test_mode`` the flops take their reset straight from ``rst_n``. The edges are given in the interface specification.
 
 Full scan uses eight balanced chains of sg13g2_sdfrbpq_1. Clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are high.
 
