@@ -63,3 +63,43 @@ The plan was reviewed against the requirements before any RTL was written. Each 
      - minor
      - The plan carries about 3,000 physical cells and 0.05 mm2, and the timing budget is restated with the uncertainty.
      - the first placed run's timing report and cell count (run table)
+
+Second review
+=============
+
+A second reading of the plan against the requirements, after the layout was signed off, worked five more cases through it. Each held for the plan as written. Where the design already behaved correctly we added the test and wrote the rule into the specification, and elsewhere we changed the specification, the reference model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - Eight users with the output held for 10,000 cycles from the first half's first beat. The plan's only interlock delayed the next slot, so the copy after the second matched filter could write raw results over slice values 144 to 495 that were not yet read, while beat count and TLAST stayed right. Holds under about 4,900 cycles pass.
+     - serious
+     - The copy starts only after the output unit has read the first half's last result (specification, Schedule). The sequencer already waited for the output reads, so the RTL did not change.
+     - ``hold``
+   * - 12
+     - The detector alone is reset while slot N's second half arrives. The rest of N's samples is discarded, but N's response packet arrives whole and is paired with N + 1's samples, and the streams stay one slot apart for good, with plausible but wrong soft decisions.
+     - serious
+     - Both streams carry a 4-bit slot number, in the first sample beat and in configuration word 0. Slots pair only on equal numbers, and on a mismatch the older slot is discarded (interface, Pairing and hand-over).
+     - ``reset`` (both directions of mismatch)
+   * - 13
+     - A disabled slot had no defined stream content. Its samples could hold the sample port for good, and a front end that sends no samples for a disabled slot would shift the pairing by one slot.
+     - moderate
+     - A disabled slot is sent in full on both streams and releases both memories once paired (interface, Configuration words). With slot numbers, a front end that leaves out a disabled slot's samples loses only that slot, whose response packet is discarded as the older.
+     - ``malformed`` (samples of a disabled slot complete before its configuration)
+   * - 14
+     - An asynchronous reset assertion drops TVALID and TREADY at any time, inside the setup window of the neighbours that keep running, whose state is then corrupted. The output budget covers only clock-launched changes.
+     - serious
+     - ``rst_n`` is synchronised on both edges. The port registers are cleared synchronously at the edge at which the internal reset clears the rest, so every port changes only at clock edges and within its budget. ``test_mode`` keeps the direct path (specification, Clocking, reset and test; interface, Reset).
+     - an assertion in every run that port outputs change only at rising edges, ``reset`` with ``rst_n`` at several offsets in the period, and the four-state reset check
+   * - 15
+     - One user with equal responses at taps 0 and 16 has bin diagonals 4E, 2E, 0 and 2E. Only bin 2's pivot fails, and the other three bins give distorted but confident soft decisions, against the plan's claim that the user's outputs are 0.
+     - serious
+     - A failed pivot in any bin marks the rank failed for the slot, and every soft decision of that rank is 0 in both halves, in the RTL and in the model (specification, Cholesky factor and Inverse transform and soft quantizer).
+     - ``pivot`` (one user alone, and beside a normal user), the model's self-test
