@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 TOP := telluride_jd
 FLOW := build/flow
+VIEWS := $(FLOW)/views
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 
@@ -24,8 +25,8 @@ include tools/tools.mk
 include mk/checks.mk
 -include mk/power.mk
 
-.PHONY: all synth floorplan place cts groute route final gds layout check-floorplan check-floorplan-fault equivalence early \
-	picture signoff ci clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route final gds layout views handoff check-floorplan check-floorplan-fault \
+	equivalence early picture signoff ci clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place layout
 
@@ -73,6 +74,10 @@ $(STAMPS)/final.sum: $(FLOW)/9_route.odb flow/final.tcl $(ROUTE_INPUTS) FORCE
 $(STAMPS)/gds.sum: $(FLOW)/10_final.def flow/gds.py FORCE
 	$(stamp)
 $(STAMPS)/final_picture.sum: $(FLOW)/10_final.def flow/picture.tcl FORCE
+	$(stamp)
+$(STAMPS)/abstract.sum: $(FLOW)/10_final.odb flow/abstract.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(STAMPS)/views_%.sum: $(FLOW)/10_final.odb $(FLOW)/10_final.spef $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -129,7 +134,7 @@ groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/9_route.odb
 final: $(FLOW)/10_final.odb
 gds: $(FLOW)/final.gds
-layout: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/10_final.png
+layout: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/10_final.png views
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
 	$(call layout_stage,cts)
@@ -142,7 +147,7 @@ $(FLOW)/8_groute.odb: $(STAMPS)/global_route.sum
 $(FLOW)/9_route.odb: $(STAMPS)/route.sum
 	$(call layout_stage,route)
 
-$(FLOW)/10_final.odb $(FLOW)/10_final.def $(FLOW)/10_final.v &: $(STAMPS)/final.sum
+$(FLOW)/10_final.odb $(FLOW)/10_final.def $(FLOW)/10_final.v $(FLOW)/10_final.spef &: $(STAMPS)/final.sum
 	$(call layout_stage,final)
 	cat $(FLOW)/final_summary.rpt
 
@@ -163,6 +168,38 @@ $(FLOW)/final.gds: $(STAMPS)/gds.sum
 		-r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }; \
 		echo "gds $$SECONDS s" >> $(FLOW)/logs/times.txt
 	grep '^gds:' $(FLOW)/logs/gds.log
+
+# HAND-OFF VIEWS
+# The abstract, and a timing model for each corner in a session of its own.
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+
+# The models are written from the functional constraints without their input drivers, because the model
+# can count the clock port's driving cell into every arc. The chip brings its own drivers.
+$(VIEWS)/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^\s*set_driving_cell/d' $< > $@
+	if grep -n 'set_driving_cell' $@; then echo "a driver is left in $@"; exit 1; fi
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
+	$(call layout_stage,abstract)
+
+$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
+	SECONDS=0; VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.sdc $(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || \
+		{ tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
+
+# HAND-OFF
+HANDOFF := build/handoff
+
+handoff: check-views $(FLOW)/final.gds $(FLOW)/10_final.v $(FLOW)/10_final.spef constraints/func.sdc constraints/shift.sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(HANDOFF)/
+	cp $(FLOW)/10_final.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW)/10_final.spef $(HANDOFF)/$(TOP).spef
+	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS && cat SHA256SUMS
 
 # PICTURE
 picture: $(FLOW)/6_place.png $(FLOW)/10_final.png

@@ -1,0 +1,18 @@
+source flow/settings.tcl
+
+read_db $build/10_final.odb
+
+# KEEP-OUT
+# The keep-out is held by obstructions on every routing layer, which only keep the router out of the corner.
+# They are taken off in this session, so that the abstract leaves the corner free for the chip's PLL.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set keepout_left [expr {[$die xMin] + $keepout_x * [$die dx] - 1}]
+set keepout_bottom [expr {[$die yMin] + $keepout_y * [$die dy] - 1}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] >= $keepout_left && [$box yMin] >= $keepout_bottom} { odb::dbObstruction_destroy $obstruction }
+}
+
+file mkdir $build/views
+write_abstract_lef $build/views/$top.lef
