@@ -10,10 +10,11 @@ CHECK_RTL := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
 include tools/checks.mk
 
-.PHONY: checks checks-fault check-scan check-scan-fault check-reset check-reset-fault check-em check-em-fault
+.PHONY: checks checks-fault check-scan check-scan-fault check-reset check-reset-fault check-em check-em-fault \
+	check-views check-views-fault
 
-checks: check-scan check-reset check-em
-checks-fault: check-scan-fault check-reset-fault check-em-fault
+checks: check-scan check-reset check-em check-views
+checks-fault: check-scan-fault check-reset-fault check-em-fault check-views-fault
 
 # The bad inputs must fail: a passing run ends the target with an error.
 define expect_failure
@@ -139,3 +140,35 @@ check-em-fault: check-em tests/cases/em_scale_current.awk tests/cases/em_unparse
 		the current density check)
 	grep '^FAIL .*gives Via4 no DCCURRENTDENSITY' $(EM)/fault/no_limit.log
 	@echo "current density faults: all four bad inputs failed as expected"
+
+# HAND-OFF VIEWS
+# The abstract, both timing models and the final netlist must name the same pins, and the fast model's
+# clock-to-output must lie below the slow one's everywhere.
+VIEW_FAULT := $(CHECKS)/views
+
+# $(call check_views,LEF,SLOW_LIB,FAST_LIB)
+check_views = python3 scripts/checks/views.py --lef $(1) --slow $(2) --fast $(3) --netlist $(FLOW)/10_final.v \
+              --settings flow/settings.tcl
+
+check-views: views $(FLOW)/10_final.v scripts/checks/views.py
+	$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP)_fast.lib)
+
+# Three bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
+# can write it, an abstract without m_soft_tvalid, and a slow model with a line that is not Liberty.
+check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/views_lost_pin.sed \
+		tests/cases/views_unparsed_line.sed
+	rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
+	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+		> $(VIEW_FAULT)/slow_delays.lib
+	$(call expect_failure,$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,\
+		$(VIEW_FAULT)/slow_delays.lib) > $(VIEW_FAULT)/slow_delays.log,the views check)
+	grep '^FAIL  every fast clock-to-output value below the slow one' $(VIEW_FAULT)/slow_delays.log
+	sed -f tests/cases/views_lost_pin.sed $(VIEWS)/$(TOP).lef > $(VIEW_FAULT)/lost_pin.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/lost_pin.lef,$(VIEWS)/$(TOP)_slow.lib,\
+		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/lost_pin.log,the views check)
+	grep '^FAIL  LEF pins equal the netlist ports .*lacks m_soft_tvalid' $(VIEW_FAULT)/lost_pin.log
+	sed -f tests/cases/views_unparsed_line.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEW_FAULT)/unparsed_line.lib
+	$(call expect_failure,$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEW_FAULT)/unparsed_line.lib,\
+		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/unparsed_line.log,the views check)
+	grep '^FAIL  .*unparsed_line.lib:[0-9]*: line not understood' $(VIEW_FAULT)/unparsed_line.log
+	@echo "views faults: all three bad inputs failed as expected"

@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
+DELAY_TABLES = ("cell_rise", "cell_fall")
+
+
+class Failure(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, passed, text):
+        print(("pass  " if passed else "FAIL  ") + text)
+        self.failed += not passed
+
+
+def listed(names, most=4):
+    names = sorted(names)
+    return ", ".join(names[:most]) + (f" and {len(names) - most} more" if len(names) > most else "")
+
+
+# LIBERTY
+LIBERTY_TOKEN = re.compile(r'[ \t\r\n]+|\\\r?\n|/\*.*?\*/|"(?:[^"\\\n]|\\.)*"|[(){}:;,]|[A-Za-z0-9_.+\-\[\]\'!$]+', re.S)
+
+
+def liberty_tokens(path):
+    text = open(path).read()
+    tokens, position, line = [], 0, 1
+    while position < len(text):
+        found = LIBERTY_TOKEN.match(text, position)
+        if not found:
+            raise Failure(f"{path}:{line}: line not understood: {text[position:].splitlines()[0][:80]}")
+        word = found.group()
+        if not (word.isspace() or word.startswith("/*") or word.startswith("\\")):
+            tokens.append((word, line))
+        line += word.count("\n")
+        position = found.end()
+    return tokens
+
+
+def read_liberty(path):
+    """The library as nested groups: (kind, arguments, attributes, groups, line)."""
+    tokens = liberty_tokens(path)
+    at = 0
+
+    def take(expected=None):
+        nonlocal at
+        if at >= len(tokens):
+            raise Failure(f"{path}: ends inside a group")
+        word, line = tokens[at]
+        if expected is not None and word != expected:
+            raise Failure(f"{path}:{line}: line not understood: '{expected}' expected, '{word}' found")
+        at += 1
+        return word, line
+
+    def value(line):
+        word, _ = take()
+        if word in "(){}:;,":
+            raise Failure(f"{path}:{line}: line not understood: a value expected, '{word}' found")
+        return word.strip('"')
+
+    def statement():
+        name, line = take()
+        if not re.fullmatch(r"[A-Za-z_]\w*", name):
+            raise Failure(f"{path}:{line}: line not understood: '{name}'")
+        following, _ = take()
+        if following == ":":
+            attribute = value(line)
+            take(";")
+            return ("attribute", name, attribute, line)
+        if following != "(":
+            raise Failure(f"{path}:{line}: line not understood: '{name} {following}'")
+        arguments = []
+        while at < len(tokens) and tokens[at][0] != ")":
+            arguments.append(value(line))
+            if at < len(tokens) and tokens[at][0] == ",":
+                take(",")
+        take(")")
+        closing, _ = take()
+        if closing == ";":
+            return ("attribute", name, arguments, line)
+        if closing != "{":
+            raise Failure(f"{path}:{line}: line not understood: '{{' or ';' expected after {name}(...)")
+        attributes, groups = defaultdict(list), []
+        while at < len(tokens) and tokens[at][0] != "}":
+            kind, inner, content, inner_line = statement()
+            if kind == "attribute":
+                attributes[inner].append(content)
+            else:
+                groups.append(content)
+        take("}")
+        return ("group", name, (name, arguments, attributes, groups, line), line)
+
+    kind, name, library, _ = statement()
+    if kind != "group" or name != "library":
+        raise Failure(f"{path}: does not start with a library group")
+    if at != len(tokens):
+        raise Failure(f"{path}:{tokens[at][1]}: line not understood after the library group")
+    return library
+
+
+def single(attributes, name, path, line, default=None):
+    values = attributes.get(name, [])
+    if len(values) > 1:
+        raise Failure(f"{path}:{line}: {name} given {len(values)} times")
+    if not values:
+        return default
+    if isinstance(values[0], list):
+        raise Failure(f"{path}:{line}: {name} is not a simple attribute")
+    return values[0]
+
+
+def table(group, path):
+    kind, arguments, attributes, _, line = group
+    rows = attributes.get("values", [])
+    if len(rows) != 1:
+        raise Failure(f"{path}:{line}: {kind} has {len(rows)} values attributes")
+    numbers = []
+    for row in rows[0]:
+        try:
+            numbers.append([float(number) for number in row.split(",")])
+        except ValueError:
+            raise Failure(f"{path}:{line}: line not understood: values of {kind} ({row[:60]})")
+    if len({len(row) for row in numbers}) != 1:
+        raise Failure(f"{path}:{line}: {kind} has rows of different lengths")
+    return numbers
+
+
+def liberty_view(path):
+    """Cell name, pins with direction, supply pins, and arcs by (pin, related pin, type, condition, sense)."""
+    _, _, _, groups, _ = read_liberty(path)
+    cells = [group for group in groups if group[0] == "cell"]
+    if len(cells) != 1:
+        raise Failure(f"{path}: holds {len(cells)} cells, not one")
+    _, arguments, _, members, _ = cells[0]
+    pin_groups = []
+    for member in members:
+        if member[0] == "pin":
+            pin_groups.append(member)
+        elif member[0] == "bus":
+            bits = [inner for inner in member[3] if inner[0] == "pin"]
+            if not bits:
+                raise Failure(f"{path}:{member[4]}: bus {member[1][0]} lists no pins")
+            pin_groups += bits
+    pins, arcs = {}, defaultdict(list)
+    for _, names, attributes, inner, line in pin_groups:
+        name = names[0]
+        if name in pins:
+            raise Failure(f"{path}:{line}: pin {name} given twice")
+        pins[name] = single(attributes, "direction", path, line)
+        for _, _, timing, tables, timing_line in (group for group in inner if group[0] == "timing"):
+            key = (name, single(timing, "related_pin", path, timing_line, ""),
+                   single(timing, "timing_type", path, timing_line, "combinational"),
+                   single(timing, "sdf_cond", path, timing_line, ""),
+                   single(timing, "timing_sense", path, timing_line, ""))
+            arcs[key].append({group[0]: table(group, path) for group in tables})
+    supplies = {member[1][0] for member in members if member[0] == "pg_pin"}
+    return arguments[0], pins, supplies, arcs
+
+
+# ABSTRACT LEF
+TOP_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
+UNIT_STATEMENTS = {"DATABASE", "TIME", "CAPACITANCE", "RESISTANCE", "POWER", "CURRENT", "VOLTAGE", "FREQUENCY"}
+MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY", "SOURCE", "EEQ"}
+PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN", "PROPERTY", "TAPERRULE", "NETEXPR",
+                  "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"}
+GEOMETRY_STATEMENTS = {"LAYER", "RECT", "POLYGON", "PATH", "VIA", "WIDTH", "CLASS", "DESIGNRULEWIDTH"}
+BLOCK_WORDS = {"UNITS", "MACRO", "PIN", "PORT", "OBS", "END"}
+LEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+
+
+def read_lef(path):
+    """Macro name, size, signal pins with direction, supply pins, and every rectangle as (owner, layer, box)."""
+    statements, pending, first = [], [], None
+    for number, text in enumerate(open(path), start=1):
+        words = text.split("#")[0].replace(";", " ; ").split()
+        if not words:
+            continue
+        if not pending and words[0] in BLOCK_WORDS and ";" not in words:
+            statements.append((words, number))
+            continue
+        for word in words:
+            if not pending:
+                first = number
+            if word == ";":
+                if not pending:
+                    raise Failure(f"{path}:{number}: line not understood: a lone ';'")
+                statements.append((pending, first))
+                pending = []
+            else:
+                pending.append(word)
+    if pending:
+        raise Failure(f"{path}:{first}: line not understood: {' '.join(pending)[:80]}")
+
+    macro, size, pins, supplies, shapes = None, None, {}, set(), []
+    context, pin, use, direction, layer = ["top"], None, None, None, None
+    for words, line in statements:
+        keyword, where = words[0], context[-1]
+
+        def refuse():
+            raise Failure(f"{path}:{line}: line not understood: {' '.join(words)[:80]}")
+
+        if keyword == "END":
+            closing = words[1] if len(words) > 1 else None
+            if where == "top" and closing == "LIBRARY":
+                context.append("done")
+            elif where == "units" and closing == "UNITS":
+                context.pop()
+            elif where == "macro" and closing == macro:
+                context.pop()
+            elif where == "pin" and closing == pin:
+                if use in ("POWER", "GROUND"):
+                    supplies.add(pin)
+                else:
+                    pins[pin] = LEF_DIRECTIONS.get(direction, direction)
+                context.pop()
+            elif where in ("port", "obs") and closing is None:
+                context.pop()
+            else:
+                refuse()
+        elif where == "top" and keyword in TOP_STATEMENTS:
+            pass
+        elif where == "top" and words == ["UNITS"]:
+            context.append("units")
+        elif where == "top" and keyword == "MACRO" and len(words) == 2 and macro is None:
+            macro = words[1]
+            context.append("macro")
+        elif where == "units" and keyword in UNIT_STATEMENTS:
+            pass
+        elif where == "macro" and keyword == "SIZE" and len(words) == 4 and words[2] == "BY":
+            size = (float(words[1]), float(words[3]))
+        elif where == "macro" and keyword in MACRO_STATEMENTS:
+            pass
+        elif where == "macro" and keyword == "PIN" and len(words) == 2:
+            pin, use, direction = words[1], "SIGNAL", None
+            if pin in pins or pin in supplies:
+                refuse()
+            context.append("pin")
+        elif where == "macro" and words == ["OBS"]:
+            context.append("obs")
+        elif where == "pin" and keyword == "DIRECTION" and len(words) == 2:
+            direction = words[1]
+        elif where == "pin" and keyword == "USE" and len(words) == 2:
+            use = words[1]
+        elif where == "pin" and (keyword in PIN_STATEMENTS or keyword.startswith("ANTENNA")):
+            pass
+        elif where == "pin" and words == ["PORT"]:
+            context.append("port")
+        elif where in ("port", "obs") and keyword == "LAYER" and len(words) >= 2:
+            layer = words[1]
+        elif where in ("port", "obs") and keyword == "RECT":
+            numbers = words[3:] if len(words) > 1 and words[1] == "MASK" else words[1:]
+            try:
+                box = tuple(float(number) for number in numbers)
+            except ValueError:
+                refuse()
+            if len(box) != 4 or layer is None:
+                refuse()
+            shapes.append((pin if where == "port" else "OBS", layer, box))
+        elif where in ("port", "obs") and keyword in GEOMETRY_STATEMENTS:
+            pass
+        else:
+            refuse()
+    if context != ["top", "done"]:
+        raise Failure(f"{path}: ends inside {context[-1]} (no END LIBRARY)")
+    if macro is None or size is None:
+        raise Failure(f"{path}: no MACRO with a SIZE")
+    return macro, size, pins, supplies, shapes
+
+
+# NETLIST PORTS
+def netlist_ports(path, top):
+    text = open(path).read()
+    header = re.search(r"^\s*module\s+" + re.escape(top) + r"\s*\((.*?)\)\s*;", text, re.S | re.M)
+    if not header:
+        raise Failure(f"{path}: no module {top}")
+    end = text.find("endmodule", header.end())
+    body = text[header.end():end]
+    named = {name.strip() for name in header.group(1).split(",") if name.strip()}
+    ports = {}
+    for kind, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if name not in named:
+                raise Failure(f"{path}: {kind} {name} is not in the port list of {top}")
+            named.discard(name)
+            if msb:
+                step = 1 if int(lsb) >= int(msb) else -1
+                for bit in range(int(msb), int(lsb) + step, step):
+                    ports[f"{name}[{bit}]"] = kind
+            else:
+                ports[name] = kind
+    if named:
+        raise Failure(f"{path}: ports without a direction: {listed(named)}")
+    return ports
+
+
+# KEEP-OUT
+def keepout_share(path):
+    shares = {}
+    for line in open(path):
+        found = re.match(r"\s*set (keepout_[xy]) (\S.*?)\s*(;#.*)?$", line)
+        if found:
+            value = found.group(2)
+            computed = re.fullmatch(r"\[expr \{([0-9.+\-*/() ]+)\}\]", value)
+            shares[found.group(1)] = float(eval(computed.group(1), {"__builtins__": {}}) if computed else value)
+    if set(shares) != {"keepout_x", "keepout_y"}:
+        raise Failure(f"{path}: keepout_x and keepout_y not both set")
+    return shares["keepout_x"], shares["keepout_y"]
+
+
+def compare_pins(report, name, pins, reference, reference_name):
+    missing, extra = set(reference) - set(pins), set(pins) - set(reference)
+    turned = {pin for pin in set(pins) & set(reference) if pins[pin] != reference[pin]}
+    report.check(not missing and not extra and not turned,
+                 f"{name} pins equal the {reference_name} ({len(pins)} pins"
+                 + (f"; lacks {listed(missing)}" if missing else "")
+                 + (f"; adds {listed(extra)}" if extra else "")
+                 + (f"; other direction: {listed(turned)}" if turned else "") + ")")
+
+
+def run(arguments, report):
+    macro, size, lef_pins, lef_supplies, shapes = read_lef(arguments.lef)
+    slow_cell, slow_pins, slow_supplies, slow_arcs = liberty_view(arguments.slow)
+    fast_cell, fast_pins, fast_supplies, fast_arcs = liberty_view(arguments.fast)
+    ports = netlist_ports(arguments.netlist, macro)
+
+    # NAMES AND PINS
+    report.check(slow_cell == fast_cell == macro, f"cell names: LEF {macro}, slow {slow_cell}, fast {fast_cell}")
+    compare_pins(report, "LEF", lef_pins, ports, "netlist ports")
+    compare_pins(report, "slow Liberty", slow_pins, lef_pins, "LEF pins")
+    compare_pins(report, "fast Liberty", fast_pins, slow_pins, "slow Liberty's")
+    report.check(lef_supplies == slow_supplies == fast_supplies and lef_supplies,
+                 f"supply pins: LEF {listed(lef_supplies)}, slow {listed(slow_supplies)}, fast {listed(fast_supplies)}")
+
+    # ARCS
+    def arc_kinds(arcs):
+        return Counter((key, tuple(sorted(tables))) for key, found in arcs.items() for tables in found)
+
+    slow_kinds, fast_kinds = arc_kinds(slow_arcs), arc_kinds(fast_arcs)
+    different = (slow_kinds - fast_kinds) + (fast_kinds - slow_kinds)
+    report.check(not different and slow_arcs, f"both corners have the same arcs ({sum(map(len, slow_arcs.values()))}"
+                 + (f"; differ at {listed(f'{key[0][0]} {key[0][2]}' for key in different)}" if different else "") + ")")
+
+    # CLOCK TO OUTPUT
+    outputs = [key for key in slow_arcs if key[2] in CLOCK_TO_OUTPUT and slow_pins.get(key[0]) == "output"]
+    report.check(outputs, f"{len(outputs)} clock-to-output arcs on {len({key[0] for key in outputs})} outputs")
+    slower, compared = [], 0
+    for key in outputs:
+        for slow_tables, fast_tables in zip(slow_arcs[key], fast_arcs.get(key, [])):
+            for kind in DELAY_TABLES:
+                slow_values, fast_values = slow_tables.get(kind), fast_tables.get(kind)
+                if slow_values is None or fast_values is None:
+                    slower.append(f"{key[0]} {kind} missing")
+                    continue
+                if [len(row) for row in slow_values] != [len(row) for row in fast_values]:
+                    slower.append(f"{key[0]} {kind} of another size")
+                    continue
+                pairs = [(s, f) for slow_row, fast_row in zip(slow_values, fast_values) for s, f in zip(slow_row, fast_row)]
+                compared += len(pairs)
+                if any(f >= s for s, f in pairs):
+                    worst = max(pairs, key=lambda pair: pair[1] - pair[0])
+                    slower.append(f"{key[0]} {kind}{' early' if key[3] else ''} {worst[1]:.3f} against {worst[0]:.3f} ns")
+    report.check(compared and not slower, f"every fast clock-to-output value below the slow one's ({compared} values"
+                 + (f"; not at {len(slower)} tables: {listed(slower, 3)}" if slower else "") + ")")
+    for corner, arcs in (("slow", slow_arcs), ("fast", fast_arcs)):
+        values = [value for key in outputs for tables in arcs.get(key, []) for kind in DELAY_TABLES
+                  for row in tables.get(kind, []) for value in row]
+        if values:
+            print(f"FIGURE clock_to_output_{corner}_ns {min(values):.3f} {max(values):.3f}")
+
+    # KEEP-OUT
+    if arguments.settings:
+        share_x, share_y = keepout_share(arguments.settings)
+        keepout = (share_x * size[0], share_y * size[1], size[0], size[1])
+        inside = {f"{owner} {layer}" for owner, layer, box in shapes
+                  if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]}
+        report.check(not inside, f"no pin or obstruction in the keep-out"
+                     + (f" ({listed(inside)})" if inside else f" ({len(shapes)} shapes)"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--slow", required=True, help="Liberty of the slow corner")
+    parser.add_argument("--fast", required=True, help="Liberty of the fast corner")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", help="layout settings with the keep-out shares")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        run(arguments, report)
+    except (Failure, OSError, ValueError) as failure:
+        report.check(False, str(failure))
+    print(f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1 @@
+/^  PIN m_soft_tvalid$/,/^  END m_soft_tvalid$/d

@@ -1,0 +1,2 @@
+/^  cell ("telluride_jd") {$/a\
+    area = 0;
