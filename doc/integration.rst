@@ -52,4 +52,58 @@ Physical
 Hand-off views
 ==============
 
-``make`` builds from a clean checkout the GDS (``build/flow/final.gds``), the final netlist (``10_final.v``), its SPEF (``10_final.spef``) and the routed DEF, and the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The abstract LEF and the Liberty models at the slow and fast corners are not built yet, so the hand-off is not complete.
+``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views``) and copies them into ``build/handoff/`` with their SHA-256 sums. The abstract and both timing models are written from the routed database in about 10 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written from
+   * - ``telluride_jd.gds``
+     - the routed layout with the kit's cell and SRAM layouts merged in
+     - ``10_final.def``
+   * - ``telluride_jd.lef``
+     - abstract: outline, pins with their antenna data, supply stripes and obstructions
+     - ``10_final.odb``
+   * - ``telluride_jd_slow.lib``
+     - timing model at the slow corner (1.08 V, 125 C)
+     - ``10_final.odb``, ``10_final.spef``, functional constraints
+   * - ``telluride_jd_fast.lib``
+     - timing model at the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAMs)
+     - as the slow model
+   * - ``telluride_jd.v``
+     - final netlist, without filler cells
+     - ``10_final.odb``
+   * - ``telluride_jd.spef``
+     - parasitics of the routed layout
+     - ``10_final.odb``
+   * - ``telluride_jd_func.sdc``, ``telluride_jd_shift.sdc``
+     - the block's constraints in functional mode and in scan shift
+     - ``constraints/``
+
+Timing models
+-------------
+
+- Each model is written in a session that loads only its own corner's Liberty. With several corners loaded, a model can carry the slow corner's clock-to-output at the fast corner and hide hold misses at the chip. ``make check-views`` fails unless every fast clock-to-output value lies below the slow one.
+- The models are written in functional mode from ``constraints/func.sdc`` with its ``set_driving_cell`` lines taken out, because the chip brings its own drivers and the model could otherwise count the driver of ``clk`` into every arc.
+- The 5% OCV derates of the functional constraints are counted into the setup, hold and pulse-width checks and into the minimum period. They are not counted into the clock-to-output arcs, so the chip's own derates apply to those. Clock uncertainty counts only in the minimum period.
+- Early values stand in the timing groups with ``sdf_cond : "1'b1"`` and late values in the others.
+- The clock tree's insertion delay is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. The chip must balance its own registers against it.
+- The models hold no path inside the block. Register-to-register timing is signed off at block level and shows at the chip only as the minimum period.
+- ``scan_en`` and ``test_mode`` are held low and carry no arcs, and no model is written for scan shift. The chip times scan shift against the budgets of ``telluride_jd_shift.sdc``.
+- Input bits that the interface specification ignores reach no register and carry no arcs.
+- The kit's extraction rules have a single process corner, so one SPEF serves both corners and the fast model has the same wire parasitics as the slow one.
+- The SRAMs are timed from the kit's own slow and fast views, so the models are no estimates. The models carry no power data. Power figures that rest on the SRAMs' typical Liberty are estimates.
+
+Abstract
+--------
+
+- The outline is the die (2,161.44 x 1,451.52 um). ``VDD`` and ``VSS`` are the TopMetal1 stripes, and the obstructions cover Metal1 to Metal5 wherever the block has shapes. TopMetal2 is free over the whole block.
+- The floorplan keeps the router out of the keep-out with obstructions on every routing layer. These are taken off before the abstract is written, so no pin or obstruction lies in the corner, and ``make check-views`` holds that.
+- The outline is still the whole rectangle. The chip's floorplan must allow the PLL to overlap the block in the keep-out corner.
+
+Constraints
+-----------
+
+The mode SDCs set the port budgets with ``at_mean_arrival`` from the sign-off command's SDC helper, which they source from its installed folder. A chip flow that reads them needs that helper.
