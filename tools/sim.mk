@@ -17,7 +17,7 @@ BENCH_FILES := model/jd_model_pkg.sv tb/telluride_jd_tb.sv
 SIM_SOURCES := $(BENCH_FILES) $(RTL_FILES)
 
 # one word per run, commas between its plusargs
-BENCH_RUNS := workload partial idle random$(comma)seed=1 random$(comma)seed=2 reset malformed pivot handover edge range
+BENCH_RUNS := workload partial idle random$(comma)seed=1 random$(comma)seed=2 reset malformed pivot handover hold edge range
 PERIOD_NS := 8.695
 
 # A run passes when its last line, ahead of the simulator's own closing report, is BENCH PASS.
