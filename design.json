@@ -55,6 +55,7 @@
       "+test=malformed",
       "+test=pivot",
       "+test=handover",
+      "+test=hold",
       "+test=edge",
       "+test=range"
     ]
