@@ -2,6 +2,7 @@
 module output_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_clear_n,
   input  logic        test_enable,
   input  logic        start,
   input  logic        half,
@@ -105,7 +106,10 @@ module output_unit (
   // UNIT CLOCK GATE
   // The unit clock runs from the start of a half until the last beat has left
   // the output register. Every register of the unit loads only in such a cycle.
-  assign unit_active = start
+  // It also runs while the port clear is asserted, so that the port registers
+  // clear at the clock edge even when the unit is idle.
+  assign unit_active = ~port_clear_n
+                     | start
                      | (reads_left != 9'd0)
                      | memory_read
                      | (|tag_valid)
@@ -435,25 +439,32 @@ module output_unit (
       read_pointer <= 3'd0;
       count <= 4'd0;
       popped <= 1'b0;
-      m_soft_tvalid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {2'd0, write_enable};
       read_pointer <= read_pointer + {2'd0, pop};
       count <= count + {3'd0, write_enable} - {3'd0, pop};
       popped <= pop;
-      if (load) begin
-        m_soft_tvalid <= count != 4'd0;
-      end
     end
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      m_soft_tvalid <= 1'b0;
       m_soft_tlast <= 1'b0;
       m_soft_tuser <= 8'd0;
       m_soft_tdata <= 16'd0;
-    end else if (pop) begin
-      {m_soft_tlast, m_soft_tuser, m_soft_tdata} <= buffer[read_pointer];
+    end else if (!port_clear_n) begin
+      m_soft_tvalid <= 1'b0;
+      m_soft_tlast <= 1'b0;
+      m_soft_tuser <= 8'd0;
+      m_soft_tdata <= 16'd0;
+    end else begin
+      if (load) begin
+        m_soft_tvalid <= count != 4'd0;
+      end
+      if (pop) begin
+        {m_soft_tlast, m_soft_tuser, m_soft_tdata} <= buffer[read_pointer];
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module response_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_clear_n,
   input  logic        test_enable,
   input  logic [31:0] s_resp_tdata,
   input  logic        s_resp_tvalid,
@@ -62,16 +63,17 @@ module response_ingress (
   stream_skid #(
     .WIDTH (34)
   ) u_skid (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .in_data     ({s_resp_tuser, s_resp_tlast, s_resp_tdata}),
-    .in_valid    (s_resp_tvalid),
-    .in_ready    (s_resp_tready),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .hold        (held),
-    .hold_next   (held_next)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_clear_n (port_clear_n),
+    .test_enable  (test_enable),
+    .in_data      ({s_resp_tuser, s_resp_tlast, s_resp_tdata}),
+    .in_valid     (s_resp_tvalid),
+    .in_ready     (s_resp_tready),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .hold         (held),
+    .hold_next    (held_next)
   );
 
   assign beat_user = beat_data[33];

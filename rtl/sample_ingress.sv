@@ -2,6 +2,7 @@
 module sample_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_clear_n,
   input  logic        test_enable,
   input  logic [31:0] s_samples_tdata,
   input  logic        s_samples_tvalid,
@@ -52,16 +53,17 @@ module sample_ingress (
   stream_skid #(
     .WIDTH (22)
   ) u_skid (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .in_data     ({s_samples_tuser, s_samples_tlast, s_samples_tdata[25:16], s_samples_tdata[9:0]}),
-    .in_valid    (s_samples_tvalid),
-    .in_ready    (s_samples_tready),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .hold        (held),
-    .hold_next   (held_next)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_clear_n (port_clear_n),
+    .test_enable  (test_enable),
+    .in_data      ({s_samples_tuser, s_samples_tlast, s_samples_tdata[25:16], s_samples_tdata[9:0]}),
+    .in_valid     (s_samples_tvalid),
+    .in_ready     (s_samples_tready),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .hold         (held),
+    .hold_next    (held_next)
   );
 
   assign beat_user = beat_data[21];

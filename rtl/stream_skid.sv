@@ -4,6 +4,7 @@ module stream_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_clear_n,
   input  logic             test_enable,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
@@ -61,9 +62,18 @@ module stream_skid #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // READY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else if (!port_clear_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= ~skid_valid_next & ~hold_next;
     end
   end

@@ -41,12 +41,14 @@ module telluride_jd #(
 
   // RESET
   logic reset_n;
+  logic port_clear_n;
 
   reset_synchronizer u_reset_synchronizer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (reset_n)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (reset_n),
+    .port_clear_n (port_clear_n)
   );
 
   // SAMPLE INGRESS
@@ -61,6 +63,7 @@ module telluride_jd #(
   sample_ingress u_sample_ingress (
     .clk              (clk),
     .rst_n            (reset_n),
+    .port_clear_n     (port_clear_n),
     .test_enable      (scan_en),
     .s_samples_tdata  (s_samples_tdata),
     .s_samples_tvalid (s_samples_tvalid),
@@ -99,6 +102,7 @@ module telluride_jd #(
   response_ingress u_response_ingress (
     .clk               (clk),
     .rst_n             (reset_n),
+    .port_clear_n      (port_clear_n),
     .test_enable       (scan_en),
     .s_resp_tdata      (s_resp_tdata),
     .s_resp_tvalid     (s_resp_tvalid),
@@ -342,6 +346,7 @@ module telluride_jd #(
   output_unit u_output_unit (
     .clk            (clk),
     .rst_n          (reset_n),
+    .port_clear_n   (port_clear_n),
     .test_enable    (scan_en),
     .start          (output_start),
     .half           (output_half),
