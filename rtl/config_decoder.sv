@@ -9,6 +9,7 @@ module config_decoder (
   input  logic        load_active,
   output logic        received_error,
   output logic [3:0]  received_users,
+  output logic [3:0]  received_number,
   output logic [3:0]  active_users,
   output logic        active_enable,
   output logic [4:0]  active_scale,
@@ -56,13 +57,15 @@ module config_decoder (
       received_scale <= 5'd0;
       received_enable <= 1'b0;
       received_users <= 4'd0;
+      received_number <= 4'd0;
       received_error <= 1'b0;
     end else begin
       received_mask <= config_word[7:0];
       received_scale <= config_word[12:8];
       received_enable <= config_word[13];
       received_users <= mask_count;
-      received_error <= (mask_count == 4'd0) | (config_word[31:14] != 18'd0);
+      received_number <= config_word[17:14];
+      received_error <= (mask_count == 4'd0) | (config_word[31:18] != 14'd0);
     end
   end
 

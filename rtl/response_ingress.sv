@@ -101,7 +101,7 @@ module response_ingress (
   // FRAMING
   // A bad word 0 is dropped only after word 1, because that rule comes before
   // the TLAST rule, so word 0 needs its own check for the TLAST case.
-  assign word0_error = (beat_word[7:0] == 8'd0) | (beat_word[31:14] != 18'd0);
+  assign word0_error = (beat_word[7:0] == 8'd0) | (beat_word[31:18] != 14'd0);
 
   // After word 1 the decoder has the checked copy, and a bad one sends the
   // port back to waiting for word 0.

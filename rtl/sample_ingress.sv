@@ -15,13 +15,15 @@ module sample_ingress (
   output logic [63:0] buffer_data,
   output logic [63:0] buffer_mask,
   output logic        samples_ready,
+  output logic [3:0]  samples_number,
   input  logic        samples_release
 );
 
   logic        beat_valid;
-  logic [21:0] beat_data;
+  logic [25:0] beat_data;
   logic        beat_user;
   logic        beat_last;
+  logic [3:0]  beat_number;  // slot number, read on the first beat only
   logic [19:0] beat_sample;
   logic        held;
   logic        held_next;
@@ -51,13 +53,13 @@ module sample_ingress (
 
   // PIN REGISTERS AND SKID
   stream_skid #(
-    .WIDTH (22)
+    .WIDTH (26)
   ) u_skid (
     .clk          (clk),
     .rst_n        (rst_n),
     .port_clear_n (port_clear_n),
     .test_enable  (test_enable),
-    .in_data      ({s_samples_tuser, s_samples_tlast, s_samples_tdata[25:16], s_samples_tdata[9:0]}),
+    .in_data      ({s_samples_tuser, s_samples_tlast, s_samples_tdata[31:28], s_samples_tdata[25:16], s_samples_tdata[9:0]}),
     .in_valid     (s_samples_tvalid),
     .in_ready     (s_samples_tready),
     .beat_valid   (beat_valid),
@@ -66,8 +68,9 @@ module sample_ingress (
     .hold_next    (held_next)
   );
 
-  assign beat_user = beat_data[21];
-  assign beat_last = beat_data[20];
+  assign beat_user = beat_data[25];
+  assign beat_last = beat_data[24];
+  assign beat_number = beat_data[23:20];
   assign beat_sample = beat_data[19:0];
   assign beat_take = beat_valid & ~held;
 
@@ -185,6 +188,17 @@ module sample_ingress (
 
   always_ff @(posedge write_clk) begin
     sample_field <= beat_sample;
+  end
+
+  // SLOT NUMBER
+  // Beats wait in the skid while a slot is held, so the number stays with the
+  // held slot until its release.
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_number <= 4'd0;
+    end else if (beat_user) begin
+      samples_number <= beat_number;
+    end
   end
 
   assign buffer_data = {4'd0, sample_field, sample_field, sample_field};

@@ -9,6 +9,8 @@ module sequencer #(
   // Slot hand-over
   input  logic             samples_ready,
   input  logic             responses_ready,
+  input  logic [3:0]       samples_number,
+  input  logic [3:0]       responses_number,
   output logic             samples_release,
   output logic             responses_release,
   output logic             load_active,
@@ -259,6 +261,17 @@ module sequencer #(
     end
   end
 
+  // SLOT PAIRING
+  // On a mismatch the older slot is dropped. The response slot is the older
+  // one when the sample number is 1 to 7 ahead of it, modulo 16.
+  logic       numbers_equal;
+  logic [3:0] number_distance;
+  logic       responses_older;
+
+  assign numbers_equal = samples_number == responses_number;
+  assign number_distance = samples_number - responses_number;
+  assign responses_older = number_distance < 4'd8;
+
   // SLOT PHASES
   logic post_finished;
 
@@ -292,8 +305,15 @@ module sequencer #(
       case (slot_state)
         SLOT_IDLE: begin
           if (samples_ready && responses_ready) begin
-            load_active <= 1'b1;
-            slot_state <= SLOT_LOAD;
+            if (numbers_equal) begin
+              load_active <= 1'b1;
+              slot_state <= SLOT_LOAD;
+            end else begin
+              samples_release <= !responses_older;
+              responses_release <= responses_older;
+              settle_count <= 2'd0;
+              slot_state <= SLOT_SETTLE;
+            end
           end
         end
         SLOT_LOAD: begin
@@ -311,7 +331,7 @@ module sequencer #(
           end
         end
         SLOT_SETTLE: begin
-          // Give both ingress units time to drop their ready levels.
+          // Give the released ingress units time to drop their ready levels.
           settle_count <= settle_count + 2'd1;
           if (settle_count == 2'd3) begin
             slot_state <= SLOT_IDLE;

@@ -58,6 +58,7 @@ module telluride_jd #(
   logic [63:0] ingress_buffer_data;
   logic [63:0] ingress_buffer_mask;
   logic        samples_ready;
+  logic [3:0]  samples_number;
   logic        samples_release;
 
   sample_ingress u_sample_ingress (
@@ -76,6 +77,7 @@ module telluride_jd #(
     .buffer_data      (ingress_buffer_data),
     .buffer_mask      (ingress_buffer_mask),
     .samples_ready    (samples_ready),
+    .samples_number   (samples_number),
     .samples_release  (samples_release)
   );
 
@@ -90,6 +92,7 @@ module telluride_jd #(
   logic [31:0] config_word;
   logic        received_error;
   logic [3:0]  received_users;
+  logic [3:0]  received_number;
   logic        responses_ready;
   logic        responses_release;
   logic        load_active;
@@ -133,6 +136,7 @@ module telluride_jd #(
     .load_active      (load_active),
     .received_error   (received_error),
     .received_users   (received_users),
+    .received_number  (received_number),
     .active_users     (active_users),
     .active_enable    (active_enable),
     .active_scale     (active_scale),
@@ -176,6 +180,8 @@ module telluride_jd #(
     .test_enable            (scan_en),
     .samples_ready          (samples_ready),
     .responses_ready        (responses_ready),
+    .samples_number         (samples_number),
+    .responses_number       (received_number),
     .samples_release        (samples_release),
     .responses_release      (responses_release),
     .load_active            (load_active),
