@@ -7,6 +7,7 @@ module factor_unit (
   input  logic        start_solve,
   input  logic [3:0]  users,
   output logic        done,
+  output logic [7:0]  rank_failed,
   output logic        memory_enable,
   output logic        memory_write,
   output logic [8:0]  memory_address,
@@ -481,6 +482,7 @@ module factor_unit (
   logic        root_clk;
   logic        root_valid;
   logic [15:0] root;
+  logic        root_failed;
   logic [10:0] root_tag;
 
   clock_gate u_factor_gate (
@@ -791,6 +793,7 @@ module factor_unit (
     .pivot_tag  ({total_bin, total_address}),
     .root_valid (root_valid),
     .root       (root),
+    .root_failed(root_failed),
     .root_tag   (root_tag)
   );
 
@@ -810,6 +813,30 @@ module factor_unit (
       root_write_data <= root;
       root_write_address <= root_tag[8:0];
       root_write_bin <= root_tag[10:9];
+    end
+  end
+
+  // FAILED PIVOTS
+  // A rank is marked for the whole slot when its pivot fails in any bin. The
+  // root's tag holds the diagonal address, which gives the column.
+  function automatic logic [2:0] diagonal_column(input logic [1:0] tag_bin, input logic [8:0] tag_address);
+    logic [2:0] found;
+    found = 3'd0;
+    for (int c = 1; c < 8; c++) begin
+      if (tag_address == entry_address(tag_bin, 3'(c), 3'(c))) begin
+        found = 3'(c);
+      end
+    end
+    return found;
+  endfunction
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_failed <= 8'd0;
+    end else if (start_factor) begin
+      rank_failed <= 8'd0;
+    end else if (root_valid && root_failed) begin
+      rank_failed[diagonal_column(root_tag[10:9], root_tag[8:0])] <= 1'b1;
     end
   end
 

@@ -10,6 +10,7 @@ module output_unit (
   input  logic [3:0]  users,
   input  logic [23:0] rank_user,
   input  logic [31:0] rank_code,
+  input  logic [7:0]  rank_failed,
   output logic        memory_read,
   output logic [8:0]  memory_address,
   input  logic [31:0] memory_data,
@@ -39,6 +40,7 @@ module output_unit (
   logic [3:0]  job_users;
   logic [23:0] job_rank_user;
   logic [31:0] job_rank_code;
+  logic [7:0]  job_rank_failed;
 
   // Read issue
   logic [8:0]  reads_left;
@@ -144,12 +146,14 @@ module output_unit (
       job_users <= 4'd0;
       job_rank_user <= 24'd0;
       job_rank_code <= 32'd0;
+      job_rank_failed <= 8'd0;
     end else begin
       job_half <= half;
       job_offset <= {shift[6], shift} - 8'd13;
       job_users <= users;
       job_rank_user <= rank_user;
       job_rank_code <= rank_code;
+      job_rank_failed <= rank_failed;
     end
   end
 
@@ -374,9 +378,10 @@ module output_unit (
 
   // BUFFER WRITE
   // Symbol 2s goes in first and symbol 2s + 1 in the next cycle. TLAST marks
-  // the odd symbol of the last slice of the last rank.
+  // the odd symbol of the last slice of the last rank. A rank whose pivot
+  // failed is sent as zeros, forced here because both inputs are registers.
   assign write_enable = pair_valid | pair_second;
-  assign write_data = pair_second ? pair_odd : pair_even;
+  assign write_data = job_rank_failed[write_rank] ? 16'd0 : (pair_second ? pair_odd : pair_even);
   assign slice_end = (write_slice == 4'd10) & (write_rank == 3'(job_users - 4'd1));
   assign write_last = pair_second & slice_end;
 

@@ -10,6 +10,7 @@ module rsqrt_unit #(
   input  logic [TAG_WIDTH-1:0] pivot_tag,
   output logic        root_valid,
   output logic [15:0] root,
+  output logic        root_failed,   // the guard took the pivot, and root is 0
   output logic [TAG_WIDTH-1:0] root_tag
 );
 
@@ -193,9 +194,11 @@ module rsqrt_unit #(
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       root <= 16'd0;
+      root_failed <= 1'b0;
       root_tag <= '0;
     end else begin
       root <= scaled_root;
+      root_failed <= subtract_rejected;
       root_tag <= subtract_tag;
     end
   end

@@ -325,6 +325,7 @@ module telluride_jd #(
   );
 
   // FACTOR UNIT
+  logic [7:0]  rank_failed;
   logic        factor_memory_enable;
   logic        factor_memory_write;
   logic [8:0]  factor_memory_address;
@@ -338,6 +339,7 @@ module telluride_jd #(
     .start_solve       (factor_start_solve),
     .users             (active_users),
     .done              (factor_done),
+    .rank_failed       (rank_failed),
     .memory_enable     (factor_memory_enable),
     .memory_write      (factor_memory_write),
     .memory_address    (factor_memory_address),
@@ -360,6 +362,7 @@ module telluride_jd #(
     .users          (active_users),
     .rank_user      (active_rank_user),
     .rank_code      (active_rank_code),
+    .rank_failed    (rank_failed),
     .memory_read    (output_memory_read),
     .memory_address (output_memory_address),
     .memory_data    (work_read_data),
