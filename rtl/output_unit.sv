@@ -2,6 +2,7 @@
 module output_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_clear_n,
   input  logic        test_enable,
   input  logic        start,
   input  logic        half,
@@ -9,6 +10,7 @@ module output_unit (
   input  logic [3:0]  users,
   input  logic [23:0] rank_user,
   input  logic [31:0] rank_code,
+  input  logic [7:0]  rank_failed,
   output logic        memory_read,
   output logic [8:0]  memory_address,
   input  logic [31:0] memory_data,
@@ -38,6 +40,7 @@ module output_unit (
   logic [3:0]  job_users;
   logic [23:0] job_rank_user;
   logic [31:0] job_rank_code;
+  logic [7:0]  job_rank_failed;
 
   // Read issue
   logic [8:0]  reads_left;
@@ -105,7 +108,10 @@ module output_unit (
   // UNIT CLOCK GATE
   // The unit clock runs from the start of a half until the last beat has left
   // the output register. Every register of the unit loads only in such a cycle.
-  assign unit_active = start
+  // It also runs while the port clear is asserted, so that the port registers
+  // clear at the clock edge even when the unit is idle.
+  assign unit_active = ~port_clear_n
+                     | start
                      | (reads_left != 9'd0)
                      | memory_read
                      | (|tag_valid)
@@ -140,12 +146,14 @@ module output_unit (
       job_users <= 4'd0;
       job_rank_user <= 24'd0;
       job_rank_code <= 32'd0;
+      job_rank_failed <= 8'd0;
     end else begin
       job_half <= half;
       job_offset <= {shift[6], shift} - 8'd13;
       job_users <= users;
       job_rank_user <= rank_user;
       job_rank_code <= rank_code;
+      job_rank_failed <= rank_failed;
     end
   end
 
@@ -370,9 +378,10 @@ module output_unit (
 
   // BUFFER WRITE
   // Symbol 2s goes in first and symbol 2s + 1 in the next cycle. TLAST marks
-  // the odd symbol of the last slice of the last rank.
+  // the odd symbol of the last slice of the last rank. A rank whose pivot
+  // failed is sent as zeros, forced here because both inputs are registers.
   assign write_enable = pair_valid | pair_second;
-  assign write_data = pair_second ? pair_odd : pair_even;
+  assign write_data = job_rank_failed[write_rank] ? 16'd0 : (pair_second ? pair_odd : pair_even);
   assign slice_end = (write_slice == 4'd10) & (write_rank == 3'(job_users - 4'd1));
   assign write_last = pair_second & slice_end;
 
@@ -435,25 +444,32 @@ module output_unit (
       read_pointer <= 3'd0;
       count <= 4'd0;
       popped <= 1'b0;
-      m_soft_tvalid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {2'd0, write_enable};
       read_pointer <= read_pointer + {2'd0, pop};
       count <= count + {3'd0, write_enable} - {3'd0, pop};
       popped <= pop;
-      if (load) begin
-        m_soft_tvalid <= count != 4'd0;
-      end
     end
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      m_soft_tvalid <= 1'b0;
       m_soft_tlast <= 1'b0;
       m_soft_tuser <= 8'd0;
       m_soft_tdata <= 16'd0;
-    end else if (pop) begin
-      {m_soft_tlast, m_soft_tuser, m_soft_tdata} <= buffer[read_pointer];
+    end else if (!port_clear_n) begin
+      m_soft_tvalid <= 1'b0;
+      m_soft_tlast <= 1'b0;
+      m_soft_tuser <= 8'd0;
+      m_soft_tdata <= 16'd0;
+    end else begin
+      if (load) begin
+        m_soft_tvalid <= count != 4'd0;
+      end
+      if (pop) begin
+        {m_soft_tlast, m_soft_tuser, m_soft_tdata} <= buffer[read_pointer];
+      end
     end
   end
 

@@ -41,12 +41,14 @@ module telluride_jd #(
 
   // RESET
   logic reset_n;
+  logic port_clear_n;
 
   reset_synchronizer u_reset_synchronizer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (reset_n)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (reset_n),
+    .port_clear_n (port_clear_n)
   );
 
   // SAMPLE INGRESS
@@ -56,11 +58,13 @@ module telluride_jd #(
   logic [63:0] ingress_buffer_data;
   logic [63:0] ingress_buffer_mask;
   logic        samples_ready;
+  logic [3:0]  samples_number;
   logic        samples_release;
 
   sample_ingress u_sample_ingress (
     .clk              (clk),
     .rst_n            (reset_n),
+    .port_clear_n     (port_clear_n),
     .test_enable      (scan_en),
     .s_samples_tdata  (s_samples_tdata),
     .s_samples_tvalid (s_samples_tvalid),
@@ -73,6 +77,7 @@ module telluride_jd #(
     .buffer_data      (ingress_buffer_data),
     .buffer_mask      (ingress_buffer_mask),
     .samples_ready    (samples_ready),
+    .samples_number   (samples_number),
     .samples_release  (samples_release)
   );
 
@@ -87,6 +92,7 @@ module telluride_jd #(
   logic [31:0] config_word;
   logic        received_error;
   logic [3:0]  received_users;
+  logic [3:0]  received_number;
   logic        responses_ready;
   logic        responses_release;
   logic        load_active;
@@ -99,6 +105,7 @@ module telluride_jd #(
   response_ingress u_response_ingress (
     .clk               (clk),
     .rst_n             (reset_n),
+    .port_clear_n      (port_clear_n),
     .test_enable       (scan_en),
     .s_resp_tdata      (s_resp_tdata),
     .s_resp_tvalid     (s_resp_tvalid),
@@ -129,6 +136,7 @@ module telluride_jd #(
     .load_active      (load_active),
     .received_error   (received_error),
     .received_users   (received_users),
+    .received_number  (received_number),
     .active_users     (active_users),
     .active_enable    (active_enable),
     .active_scale     (active_scale),
@@ -172,6 +180,8 @@ module telluride_jd #(
     .test_enable            (scan_en),
     .samples_ready          (samples_ready),
     .responses_ready        (responses_ready),
+    .samples_number         (samples_number),
+    .responses_number       (received_number),
     .samples_release        (samples_release),
     .responses_release      (responses_release),
     .load_active            (load_active),
@@ -315,6 +325,7 @@ module telluride_jd #(
   );
 
   // FACTOR UNIT
+  logic [7:0]  rank_failed;
   logic        factor_memory_enable;
   logic        factor_memory_write;
   logic [8:0]  factor_memory_address;
@@ -328,6 +339,7 @@ module telluride_jd #(
     .start_solve       (factor_start_solve),
     .users             (active_users),
     .done              (factor_done),
+    .rank_failed       (rank_failed),
     .memory_enable     (factor_memory_enable),
     .memory_write      (factor_memory_write),
     .memory_address    (factor_memory_address),
@@ -342,6 +354,7 @@ module telluride_jd #(
   output_unit u_output_unit (
     .clk            (clk),
     .rst_n          (reset_n),
+    .port_clear_n   (port_clear_n),
     .test_enable    (scan_en),
     .start          (output_start),
     .half           (output_half),
@@ -349,6 +362,7 @@ module telluride_jd #(
     .users          (active_users),
     .rank_user      (active_rank_user),
     .rank_code      (active_rank_code),
+    .rank_failed    (rank_failed),
     .memory_read    (output_memory_read),
     .memory_address (output_memory_address),
     .memory_data    (work_read_data),
