@@ -861,7 +861,8 @@ module factor_unit (
 
   // DIAGONAL STEP CHECK
   // Counts the cycles from a complete diagonal in total_value to its root in
-  // root_register. The counters feed only the assertion.
+  // root_register. The counters feed only the assertions, which stay quiet
+  // while the reset is still unknown after power-up.
   logic       root_loaded;
   logic [1:0] root_loaded_bin;
   logic [4:0] diagonal_age [4];
@@ -885,11 +886,11 @@ module factor_unit (
           diagonal_age[index] <= diagonal_age[index] + 5'd1;
         end
         if (root_loaded && (root_loaded_bin == 2'(index))) begin
-          assert ((diagonal_age[index] != 5'd0) && (diagonal_age[index] <= 5'd10))
+          assert ((rst_n !== 1'b1) || ((diagonal_age[index] != 5'd0) && (diagonal_age[index] <= 5'd10)))
             else $error("diagonal step of bin %0d took %0d cycles", index, diagonal_age[index]);
         end
       end
-      assert (!(root_valid && root_write_valid && !write_root))
+      assert ((rst_n !== 1'b1) || !(root_valid && root_write_valid && !write_root))
         else $error("reciprocal root overwritten before its write");
     end
   end

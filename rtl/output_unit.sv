@@ -473,7 +473,7 @@ module output_unit (
     end
   end
 
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> (reads_left == 9'd0) && (tag_valid == 2'd0) && (stage_valid == 2'd0) && !sums_ready && !pair_valid && !pair_second);
 
 endmodule

@@ -81,6 +81,6 @@ module stream_skid #(
   assign beat_valid = skid_valid | pin_beat;
   assign beat_data = skid_valid ? skid_data : pin_data;
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && pin_beat));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_valid && pin_beat));
 
 endmodule
