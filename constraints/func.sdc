@@ -54,8 +54,8 @@ set_output_delay {*}$outside -max 4.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
-# rst_n asserts without the clock and is released through the synchroniser, so its paths are bounded to one
-# period from the pin instead of a port budget.
+# rst_n is asynchronous and only reaches the synchroniser's first stage, so its path is bounded to one period
+# from the pin instead of a port budget.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
-# The assertion has no hold relation to clk.
+# It has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

@@ -35,7 +35,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the outside reset is asserted asynchronously and released through the reset synchroniser"
+reason = "the outside reset is asynchronous, and both its fall and its rise pass the two-flop reset synchroniser"
 
 # PORTS OUTSIDE THE LOCKED BUDGETS
 [[timing.port]]
@@ -83,5 +83,5 @@ load_ff = 20
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["s_samples_tdata[10]", "s_samples_tdata[11]", "s_samples_tdata[12]", "s_samples_tdata[13]", "s_samples_tdata[14]", "s_samples_tdata[15]", "s_samples_tdata[26]", "s_samples_tdata[27]", "s_samples_tdata[28]", "s_samples_tdata[29]", "s_samples_tdata[30]", "s_samples_tdata[31]"]
-reason = "a sample beat carries I in bits 9..0 and Q in 25..16, and the interface specification leaves the other bits ignored"
+names = ["s_samples_tdata[10]", "s_samples_tdata[11]", "s_samples_tdata[12]", "s_samples_tdata[13]", "s_samples_tdata[14]", "s_samples_tdata[15]", "s_samples_tdata[26]", "s_samples_tdata[27]"]
+reason = "a sample beat carries I in bits 9..0, Q in 25..16 and, on a slot's first beat, the slot number in 31..28, and the interface specification leaves the other bits ignored"
