@@ -55,7 +55,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous and only reaches the synchroniser's first stage, so its path is bounded to one period
-# from the pin instead of a port budget.
+# from the pin instead of a port budget. The zero input delay only gives the pin an arrival, so that the
+# bound applies to the first stage's data pin.
+set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
 # It has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

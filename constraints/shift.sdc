@@ -49,7 +49,9 @@ set_output_delay {*}$outside -min 0.0 $stream_out
 
 # RESET
 # rst_n reaches every flop in shift mode and is held released while the chains shift, so its paths are bounded
-# to one shift period from the pin.
+# to one shift period from the pin. The zero input delay only gives the pin an arrival, so that the bound also
+# applies to the synchroniser's first stage, whose data pin it drives.
+set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 # The reset has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

@@ -131,14 +131,14 @@ A slot whose enable is 0 is sent in full on both streams, its 5,632 sample beats
 Soft-decision stream
 ====================
 
-For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream carries symbols n = 0 .. 21 of that rank, one beat each, so a half has 22 K beats. TUSER gives the rank's user index, the half and the user's code. TLAST is high on the last beat of each half. The values are the soft decisions of the specification, section Inverse transform and soft quantizer. TVALID is held, with the beat unchanged, until TREADY is high.
+For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream carries symbols n = 0 .. 21 of that rank, one beat each, so a half has 22 K beats. TUSER gives the rank's user index, the half and the user's code. TLAST is high on the last beat of each half. The values are the soft decisions of the specification, section Inverse transform and soft quantizer. A user whose pivot failed keeps its beats, with TUSER and TLAST as usual and TDATA 0. TVALID is held, with the beat unchanged, until TREADY is high.
 
 Pairing and hand-over
 =====================
 
 Each ingress collects one slot at a time, and either may complete first. The front end and the channel estimator number each slot modulo 16, in the first sample beat and in configuration word 0. A complete sample slot and a complete response slot are paired when their numbers are equal. Processing starts when both are complete, their numbers are equal and the output unit has read the previous slot's last result from the work memory, and the slot's beats follow the previous slot's beats on the output.
 
-When both are complete and the numbers differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, and its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
+The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, and its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +148,10 @@ When both are complete and the numbers differ, the older of the two is discarded
      - rule
    * - sample buffers
      - sample ingress, then the slot's processing
-     - the sample port accepts beats from reset, or from the end of the previous slot's copy phase, until its slot is complete. TREADY is low from the second cycle after the slot's last beat until the copy phase of that slot ends, or until the slot is released unprocessed
+     - the sample port accepts beats from reset, or from the end of the previous slot's copy phase, until its slot is complete. TREADY is low at least in the second cycle after the slot's last beat, and then until the copy phase of that slot ends, or until the slot is released unprocessed
    * - response banks
      - response ingress, then the slot's processing
-     - the response port accepts beats from reset, or from the end of the previous slot's second matched filter, until its slot is complete. TREADY is low from the second cycle after the slot's last beat until the second matched filter of that slot ends, or until the slot is released unprocessed
+     - the response port accepts beats from reset, or from the end of the previous slot's second matched filter, until its slot is complete. TREADY is low at least in the second cycle after the slot's last beat, and then until the second matched filter of that slot ends, or until the slot is released unprocessed
    * - work memory
      - one phase at a time
      - correlation, factor, first matched filter, first half's transform, substitution and output reads, copy, second half's transform, substitution and output reads. The copy starts only after the first half's output reads end, and the next slot's correlation only after the second half's, however long the output stream is held
@@ -161,7 +161,7 @@ When both are complete and the numbers differ, the older of the two is discarded
 
 Because TREADY comes from a register, it is still high in the cycle after a slot's last beat. A beat transferred in that cycle is held in the port's skid buffer and is taken as the next beat of the stream, under the rules below, once the port reopens.
 
-A disabled slot releases the sample buffers and the response banks as soon as it is paired, and a discarded slot releases its own port's memories as soon as the mismatch is seen. Both ports then reopen within a few cycles.
+A disabled slot is taken when processing could start, like any other, and then releases the sample buffers and the response banks. A discarded slot releases only its own port's memories. The ports so released raise TREADY within 16 cycles of the pairing or the mismatch.
 
 Malformed streams
 =================
@@ -220,7 +220,7 @@ A reset clears every unit: the slot in progress, any complete slot waiting, the 
      - ports
    * - ``rst_n`` falls
      - 3
-     - every TREADY and ``m_soft_tvalid`` fall at this edge, and every other flop is cleared just after it. A beat transferred at this edge or before belongs to the dropped slot
+     - every TREADY and ``m_soft_tvalid`` fall at this edge, the other soft-decision outputs clear to 0, and every other flop is cleared just after it. An input beat transferred at this edge or before belongs to the dropped slot. An output beat transferred at this edge or before is the next beat of its slot, in order
    * - ``rst_n`` rises
      - 4
      - every TREADY rises at this edge, so the first beat can be transferred at edge 5. Both input ports then accept the first beat of a new slot
