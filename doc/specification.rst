@@ -382,7 +382,7 @@ Clocking, reset and test
 
 There is one clock, ``clk``, at 115 MHz (8.695 ns) in functional mode and 25 MHz in scan shift. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps, with 5% on-chip variation. Every stream is synchronous to ``clk``.
 
-``rst_n`` is asynchronous to ``clk``. Its fall and its rise both pass a two-flop synchroniser, whose output drives a third flop, the block's internal reset. The port registers that drive TREADY and TVALID are cleared synchronously by the synchroniser's output, at the same edge at which the internal reset clears every other flop, so the ports change only at clock edges and within their output budget. A reset drops the slot in progress (its samples, responses and any unsent results) and holds every ready low until the cycle after the internal reset releases. In ``test_mode`` the flops take their reset straight from ``rst_n``. The edges are given in the interface specification.
+``rst_n`` is asynchronous to ``clk``. Its fall and its rise both pass a two-flop synchroniser, whose output drives a third flop, the block's internal reset. The port registers that drive TREADY and the soft-decision outputs are cleared synchronously by the synchroniser's output, at the same edge at which the internal reset clears every other flop, so the ports change only at clock edges and within their output budget. A reset drops the slot in progress (its samples, responses and any unsent results) and holds every ready low until the cycle after the internal reset releases. In ``test_mode`` the flops take their reset straight from ``rst_n``. The edges are given in the interface specification.
 
 Full scan uses eight balanced chains of sg13g2_sdfrbpq_1. Clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are high.
 
