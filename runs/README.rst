@@ -79,3 +79,19 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 684,537
+   * - r09
+     - second-review changes, rebuilt layout, whole sign-off, SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 689,996
+   * - r10
+     - setup repair at maximum RC on a copy of the flow, slack only, not adopted
+     - -0.001
+     - -
+     - +0.050 (fast)
+     - 0
+     - -
+     - -
