@@ -16,16 +16,11 @@ power-checks: power power-fault gated-flops gated-flops-fault clock-report
 
 # CELL MODELS
 # Cells simulate from their Liberty functions. The clock gate has only a state table there, which the Liberty
-# reader skips, so its model is written out in scripts/power. Each flop's output gets 10 ps of delay, because
-# with none a register behind the clock tree's gates and buffers can take the new value of a register on an
-# earlier branch of the same edge (in r09 every soft decision of the workload came out wrong that way).
+# reader skips, so its model is written out in scripts/power.
 $(POWER_DIR)/cells.v: $(POWER_CELL_LIB)
 	mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(POWER_CELL_LIB); write_verilog -noattr $@.raw" \
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(POWER_CELL_LIB); write_verilog -noattr $@" \
 		> $(POWER_DIR)/cells.log 2>&1 || { cat $(POWER_DIR)/cells.log; exit 1; }
-	sed 's/ <= / <= #0.010 /' $@.raw > $@
-	grep -q '<= #0.010' $@
-	rm $@.raw
 
 # GATE-LEVEL BENCH
 # The netlist is converted once, and a change of the harness alone only recompiles the harness. Names that
