@@ -242,6 +242,7 @@ signoff: layout
 	$(MAKE) model-test factor-bench
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
+	$(MAKE) power-up-states
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

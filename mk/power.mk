@@ -6,11 +6,13 @@ POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPS
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 POWER_RUNS := workload partial idle
-POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.695
+# The activity comes from the random start of seed 1. The workload fails from its first beat at seed 7 on the
+# netlist of r09, which power-up-states keeps as an open miss.
+POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.695
 POWER_LAYOUT := $(FLOW)/10_final.v $(FLOW)/10_final.spef flow/settings.tcl constraints/func.sdc
 POWER_OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: power power-fault gated-flops gated-flops-fault clock-report power-checks
+.PHONY: power power-fault gated-flops gated-flops-fault clock-report power-checks power-up-states
 
 power-checks: power power-fault gated-flops gated-flops-fault clock-report
 
@@ -130,3 +132,20 @@ clock-report: $(FLOW)/10_final.def $(FLOW)/10_final.spef scripts/power/clock_rep
 	FLOW_BUILD=$(FLOW) $(POWER_OPENROAD) scripts/power/clock_report.tcl > $(POWER_DIR)/clock_report.log 2>&1 || \
 		{ tail -5 $(POWER_DIR)/clock_report.log; exit 1; }
 	grep '^FIGURE' $(POWER_DIR)/clock_report.log
+
+# POWER-UP STATES
+# The final netlist must come out of reset from any power-up state. The gate-level testbench runs the edge test
+# from eleven random starts, and every one must pass.
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11
+
+power-up-states: $(POWER_BIN)
+	mkdir -p $(POWER_DIR)/power_up
+	failed=0; \
+	for seed in $(POWER_UP_SEEDS); do \
+	  log=$(POWER_DIR)/power_up/seed$$seed.log; \
+	  ./$(POWER_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.695 +test=edge > $$log 2>&1; \
+	  if grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then echo "seed $$seed pass"; \
+	  else echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|Error')"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "FIGURE power_up_failures $$failed"; \
+	test $$failed -eq 0

@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout (run r09)](runs/r09_routed.png)
 
-**Status: signed off.** The whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed` on the layout rebuilt after the second design review's changes (run r09), and every one of the project's own checks passed on it. The outline is the one that 53% utilization gave in run r02: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. `make` also builds the abstract LEF and the Liberty models at the slow and fast corners, and `make handoff` checks every hand-off view and collects it in `build/handoff/` (see `doc/integration.rst`).
+**Status: the sign-off command passes, one own check is open.** The whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed` on the layout rebuilt after the second design review's changes (run r09), and the project's own checks passed on it except one: the final netlist fails the gate-level testbench from one of eleven random power-up states (seed 7, listed in `signoff/pending`, r11). Until that is found and fixed the design is not signed off. The outline is the one that 53% utilization gave in run r02: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. `make` also builds the abstract LEF and the Liberty models at the slow and fast corners, and `make handoff` checks every hand-off view and collects it in `build/handoff/` (see `doc/integration.rst`).
 
 ## Targets
 
@@ -15,9 +15,9 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 | port budgets (in 3.9 / 3.5 ns, out 4.4 ns) | as the limits | met, port skew 0.081 ns | r09 |
 | slot time, eight users | at most 40,000 cycles | 36,628 cycles | r09 (testbench workload) |
 | diagonal step | at most 10 cycles | 5 cycles | r09 (factor-unit bench) |
-| idle standard-cell power | at most 15% of full load | 8.4% (1.62 of 19.29 mW) | r06 |
-| partial load, users 3 and 6 | at most 45% of full load | 22.0% (5.88 of 26.77 mW, SRAMs estimated) | r06 |
-| flops behind clock gates | at least 90% | 98.5% | r06 |
+| idle standard-cell power | at most 15% of full load | 7.7% (1.52 of 19.91 mW) | r11 (seed 1) |
+| partial load, users 3 and 6 | at most 45% of full load | 21.7% (5.94 of 27.39 mW, SRAMs estimated) | r11 (seed 1) |
+| flops behind clock gates | at least 90% | 98.4% | r11 |
 | static IR drop per rail | at most 3% | 0.053% (the block's own share) | r09 |
 | DC electromigration | within the technology LEF | worst 0.130 of the limit | r09 |
 | coverage, lines and branches | at least 90% | 99.3%, 96.1% | r09 |
@@ -32,7 +32,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | the whole flow, the whole sign-off and the project's own checks (scan shift, four-state reset, electromigration, hand-off views, power ratios, gated flops, clock figures) |
+| `make signoff` | the whole flow, the whole sign-off and the project's own checks (scan shift, four-state reset, electromigration, hand-off views, power ratios, gated flops, clock figures, power-up states) |
 | `make` | the whole flow from synthesis to the routed database, GDS, abstract LEF and Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty, netlist, SPEF, both mode SDCs) after `make check-views`, in `build/handoff/` |
 | `make sim`, `make sim-four-state` | the twelve testbench runs in the two-state and the four-state simulator |
@@ -59,9 +59,10 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 - The block has 41,570 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r01). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept. Five and six lanes are not implemented.
 - Setup slack at the slow corner is +0.014 ns and hold at the fast corner +0.048 ns (r09): little margin. The worst setup path is the copy from the sample buffers on the west edge to the work memory in the south-east, in one cycle, and the flow's own timing, at nominal RC, sees it 0.74 ns better than sign-off's maximum-RC corner does. A repair at global route with raised RC did not help (r10). A register stage on the copy path, or a repair after routing against a maximum-RC extraction, would.
-- Mutants: the default draw leaves 1 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r11). For each survivor there is an argument from reading the RTL, not a proof, that it changes nothing at the ports (clock-gate enables forced on, flops without reset that clear themselves inside any legal reset, a redundant clear), and one such argument was tried on a mutated copy, which passed the bench as predicted. The assertions of the RTL are written for a reset from an unknown state, and a two-state simulation that starts with every flop at 1 stops on one of them before the reset takes effect.
+- Mutants: the default draw leaves 1 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r11). For each survivor there is an argument from reading the RTL, not a proof, that it changes nothing at the ports (clock-gate enables forced on, flops without reset that clear themselves inside any legal reset, a redundant clear), and one such argument was tried on a mutated copy, which passed the bench as predicted. The assertions of the RTL are quiet only while the internal reset is unknown or low, so a two-state simulation whose random start leaves the internal reset high for the first two or three edges stops on one of them before the reset takes effect (25 of 60 seeds of the edge run, every stop before edge 4, r11). The testbench's own seed and the sign-off's seeds are not among them.
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
 - The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget helper.
+- The final netlist fails the edge run of the gate-level testbench from the random power-up state of seed 7, with soft decisions of -127 and 127 from the first beat, while seeds 1 to 6 and 8 to 11, the sign-off's gate-level runs and the four-state RTL runs pass (`make power-up-states`, r11). The likely cause is a register that no reset clears and that is read before it is written, but it has not been found. The power figures come from seed 1.
 - The output stream carries no slot number, so after a slot is discarded for a mismatch the decoder can tell the slots apart only by their order.
