@@ -95,3 +95,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - -
      - -
+   * - r11
+     - final testbench on the r09 netlists, power windows from seed 1, power-up states (1 of 11 fails)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
