@@ -49,7 +49,7 @@ The project's power check simulates the final netlist from the cells' Liberty fu
    seed 7 FAIL: [5660] ERROR test edge slot 1 beat 0: expected I 45 Q 44 ..., got I -127 Q -127 ...
    FIGURE power_up_failures 1
 
-The likely cause is a register that no reset clears and that is read before it is written, which the four-state RTL runs would not show where an unknown condition takes an ``if``'s else branch. It has not been found. The target stays in ``make signoff`` and fails, and ``signoff/pending`` lists it. The power windows now run from seed 1:
+The synthesized netlist, built into the same harness, fails at seed 7 in the same way and passes at seed 1, so the cause lies in the RTL or in synthesis and not in scan, the clock tree or the hold repair. The likely cause is a register that no reset clears and that is read before it is written, which the four-state RTL runs would not show where an unknown condition takes an ``if``'s else branch. It has not been found. The target stays in ``make signoff`` and fails, and ``signoff/pending`` lists it. The power windows now run from seed 1:
 
 .. list-table::
    :header-rows: 1

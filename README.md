@@ -64,5 +64,5 @@ The design is flat, so flat timing across a hierarchy does not apply.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
 - The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget helper.
-- The final netlist fails the edge run of the gate-level testbench from the random power-up state of seed 7, with soft decisions of -127 and 127 from the first beat, while seeds 1 to 6 and 8 to 11, the sign-off's gate-level runs and the four-state RTL runs pass (`make power-up-states`, r11). The likely cause is a register that no reset clears and that is read before it is written, but it has not been found. The power figures come from seed 1.
+- The final netlist fails the edge run of the gate-level testbench from the random power-up state of seed 7, with soft decisions of -127 and 127 from the first beat, while seeds 1 to 6 and 8 to 11, the sign-off's gate-level runs and the four-state RTL runs pass (`make power-up-states`, r11). The synthesized netlist fails the same way, so the layout is not the cause. The likely cause is a register that no reset clears and that is read before it is written, but it has not been found. The power figures come from seed 1.
 - The output stream carries no slot number, so after a slot is discarded for a mismatch the decoder can tell the slots apart only by their order.
