@@ -38,7 +38,7 @@ $(VERILATOR_BIN): $(SIM_SOURCES) tools/sim.mk
 	verilator $(VERILATOR_FLAGS) $(addprefix -v ,$(KIT_LIBRARIES)) $(KIT_MODELS) $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || (grep -m 5 '%Error' $(SIM_DIR)/verilator/build.log; exit 1)
 
-.PHONY: sim sim-one sim-four-state
+.PHONY: sim sim-one sim-four-state sim-power-up
 
 sim: $(VERILATOR_BIN)
 	@failed=0; \
@@ -60,6 +60,29 @@ sim: $(VERILATOR_BIN)
 sim-one: $(VERILATOR_BIN)
 	./$(VERILATOR_BIN) +verilator+rand+reset+2 +test=$(TEST) +period_ns=$(PERIOD_NS) | tee $(SIM_DIR)/verilator/one.log
 	@$(call check_log,$(SIM_DIR)/verilator/one.log)
+
+# RANDOM STARTS
+# The edge run from 150 random power-up states, with the assertions compiled out, since they are quiet only
+# once the internal reset is known. Every run must pass.
+POWER_UP_BIN := $(SIM_DIR)/power_up/$(BENCH_TOP)
+
+$(POWER_UP_BIN): $(SIM_SOURCES) tools/sim.mk
+	mkdir -p $(SIM_DIR)/power_up
+	verilator $(subst $(SIM_DIR)/verilator,$(SIM_DIR)/power_up,$(VERILATOR_FLAGS)) --no-assert \
+	  $(addprefix -v ,$(KIT_LIBRARIES)) $(KIT_MODELS) $(SIM_SOURCES) \
+	  > $(SIM_DIR)/power_up/build.log 2>&1 || (grep -m 5 '%Error' $(SIM_DIR)/power_up/build.log; exit 1)
+
+sim-power-up: $(POWER_UP_BIN)
+	@failed=0; \
+	for seed in $$(seq 1 150); do \
+	  log=$(SIM_DIR)/power_up/seed$$seed.log; \
+	  ./$(POWER_UP_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed +test=edge +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if ! grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|watchdog')"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "FIGURE rtl_power_up_failures $$failed"; \
+	test $$failed -eq 0
 
 # POPPY
 POPPY_FLAGS := --top $(BENCH_TOP) -I rtl --timescale 1ns/1ps -DFUNCTIONAL --threads 1 --build-threads $(SIM_THREADS) \
