@@ -75,4 +75,14 @@ The SRAM figures come from the kit's typical Liberty and are estimates.
 RTL runs from random starts
 ===========================
 
-The same probe on the RTL (edge run, seeds 1 to 60, two-state) stopped 25 times, every time on an assertion at 4, 13 or 22 ns, before edge 4. The synchroniser's flops start at random there, and the assertions are quiet only while the internal reset is unknown or low. The other 35 runs passed bit-exact. The testbench's own seed and the sign-off's seeds are not among the 25.
+The same probe on the RTL (edge run, seeds 1 to 60, two-state) stopped 25 times, every time on an assertion at 4, 13 or 22 ns, before edge 4. The synchroniser's flops start at random there, and the assertions are quiet only while the internal reset is unknown or low. The testbench's own seed and the sign-off's seeds are not among the 25.
+
+With the assertions compiled out (``make sim-power-up``, seeds 1 to 150), three runs fail, so the fault is in the RTL:
+
+::
+
+   seed 77:  [23] ERROR output beat with no slot pending: I -127 Q -127 user 0 half 1 code 10 last 0
+   seed 124: [200000] watchdog: test edge still running after 200000 cycles
+   seed 143: [11282] ERROR sample port reopened before its slot was paired
+
+Seed 77 sends output beats ten cycles after the reset ends, so some state of the output path survives the reset. The likely cause is a register without reset behind a clock gate that stays closed through the reset, but it has not been found in this run.
