@@ -85,4 +85,4 @@ With the assertions compiled out (``make sim-power-up``, seeds 1 to 150), three 
    seed 124: [200000] watchdog: test edge still running after 200000 cycles
    seed 143: [11282] ERROR sample port reopened before its slot was paired
 
-Seed 77 sends output beats ten cycles after the reset ends, so some state of the output path survives the reset. The likely cause is a register without reset behind a clock gate that stays closed through the reset, but it has not been found in this run.
+Seed 77 sends output beats ten cycles after the reset ends, so some state of the output path survives the reset. The fault is older than the changes of r09: the RTL and testbench of r08, built the same way, fail at least ten of the same 150 starts beside their own reset-window checks (seeds 3, 40, 77, 91, 94, 108, 109, 111, 119 and 121, with the same kinds of failure). The likely cause is a register that no reset clears and that steers the control, but it has not been found in this run.
