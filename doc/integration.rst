@@ -107,4 +107,4 @@ Abstract
 Constraints
 -----------
 
-The mode SDCs set the port budgets with ``at_mean_arrival`` from the sign-off command's SDC helper, which they source from its installed folder. A chip flow that reads them needs that helper.
+The mode SDCs set the port budgets with ``at_mean_arrival`` from the sign-off command's SDC procedures, which they source from its installed folder. A chip flow that reads them needs that file.

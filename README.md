@@ -63,6 +63,6 @@ The design is flat, so flat timing across a hierarchy does not apply.
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
-- The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget helper.
+- The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget procedures.
 - The design does not survive every power-up state. From random starts the RTL fails 3 of 150 edge runs (seed 77 sends output beats after the reset with no slot pending, seed 124 hangs, seed 143 reopens the sample port before its slot is paired; `make sim-power-up`), and the final netlist fails the edge run from 1 of 11 random starts (seed 7, `make power-up-states`, where the synthesized netlist fails the same way). The sign-off's gate-level runs and the four-state RTL runs pass, and an unknown condition in the four-state runs can hide such a state, since it takes an `if`'s else branch. The fault is older than the second review's changes, since the RTL of r08 fails at least ten of the same 150 starts. The likely cause is a register that no reset clears and that steers the control, and it has not been found. The power figures come from seed 1.
 - The output stream carries no slot number, so after a slot is discarded for a mismatch the decoder can tell the slots apart only by their order.
