@@ -49,7 +49,7 @@ The project's power check simulates the final netlist from the cells' Liberty fu
    seed 7 FAIL: [5660] ERROR test edge slot 1 beat 0: expected I 45 Q 44 ..., got I -127 Q -127 ...
    FIGURE power_up_failures 1
 
-The synthesized netlist, built into the same harness, fails at seed 7 in the same way and passes at seed 1, so the cause lies in the RTL or in synthesis and not in scan, the clock tree or the hold repair. The likely cause is a register that no reset clears and that is read before it is written, which the four-state RTL runs would not show where an unknown condition takes an ``if``'s else branch. It has not been found. The target stays in ``make signoff`` and fails, and ``signoff/pending`` lists it. The power windows now run from seed 1:
+The synthesized netlist, built into the same harness, fails at seed 7 in the same way and passes at seed 1, so the cause lies in the RTL or in synthesis and not in scan, the clock tree or the hold repair. The RTL trace below points to the simulation's reset at time zero rather than to the design, but this seed itself has not been traced. The target stays in ``make signoff`` and fails, and ``signoff/pending`` lists it. The power windows now run from seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -85,4 +85,13 @@ With the assertions compiled out (``make sim-power-up``, seeds 1 to 150), three 
    seed 124: [200000] watchdog: test edge still running after 200000 cycles
    seed 143: [11282] ERROR sample port reopened before its slot was paired
 
-Seed 77 sends output beats ten cycles after the reset ends, so some state of the output path survives the reset. The fault is older than the changes of r09: the RTL and testbench of r08, built the same way, fail at least ten of the same 150 starts beside their own reset-window checks (seeds 3, 40, 77, 91, 94, 108, 109, 111, 119 and 121, with the same kinds of failure). The likely cause is a register that no reset clears and that steers the control, but it has not been found in this run.
+Seed 77 sends output beats ten cycles after the reset ends, so some state of the output path survives the reset. The fault is older than the changes of r09: the RTL and testbench of r08, built the same way, fail at least ten of the same 150 starts beside their own reset-window checks (seeds 3, 40, 77, 91, 94, 108, 109, 111, 119 and 121, with the same kinds of failure). A monitor in a scratch copy of the testbench (not committed) then traced seed 77:
+
+::
+
+   cycle 1   rst_n 0  internal reset 0  synchroniser 000  post_state 6  output_start 1
+   cycle 12  rst_n 1  internal reset 0  synchroniser 110  post_state 6  output_start 1
+   cycle 14  internal reset 1, output unit starts 132 reads with no slot
+   cycle 23  ERROR output beat with no slot pending
+
+The random start put the synchroniser's flops, and so the internal reset, at 0 from time zero. The asynchronous clears of the RTL act on a falling edge in simulation, so they never fired, and the sequencer's post-processing registers behind their closed clock gate kept a random state (``post_state`` 6, which no state uses, and ``output_start`` 1) through twelve cycles of reset. A clear in silicon acts on the level, so this failure belongs to the two-state simulation and not to the design. A four-state run starts every flop at X, and the X-to-0 change of the reset counts as a falling edge there, which is why those runs pass. The other seeds, and the netlist's seed 7, are not traced yet.
