@@ -77,7 +77,7 @@ RTL runs from random starts
 
 The same probe on the RTL (edge run, seeds 1 to 60, two-state) stopped 25 times, every time on an assertion at 4, 13 or 22 ns, before edge 4. The synchroniser's flops start at random there, and the assertions are quiet only while the internal reset is unknown or low. The testbench's own seed and the sign-off's seeds are not among the 25.
 
-With the assertions compiled out (``make sim-power-up``, seeds 1 to 150), three runs fail, so the fault is in the RTL:
+With the assertions compiled out (``make sim-power-up``, seeds 1 to 150), three runs fail in the RTL itself:
 
 ::
 
@@ -85,7 +85,7 @@ With the assertions compiled out (``make sim-power-up``, seeds 1 to 150), three 
    seed 124: [200000] watchdog: test edge still running after 200000 cycles
    seed 143: [11282] ERROR sample port reopened before its slot was paired
 
-Seed 77 sends output beats ten cycles after the reset ends, so some state of the output path survives the reset. The fault is older than the changes of r09: the RTL and testbench of r08, built the same way, fail at least ten of the same 150 starts beside their own reset-window checks (seeds 3, 40, 77, 91, 94, 108, 109, 111, 119 and 121, with the same kinds of failure). A monitor in a scratch copy of the testbench (not committed) then traced seed 77:
+Seed 77 sends output beats ten cycles after the reset ends, so some state survives the reset. The failures are older than the changes of r09: the RTL and testbench of r08, built the same way, fail at least ten of the same 150 starts beside their own reset-window checks (seeds 3, 40, 77, 91, 94, 108, 109, 111, 119 and 121, with the same kinds of failure). A monitor in a scratch copy of the testbench (not committed) then traced seed 77:
 
 ::
 
