@@ -45,8 +45,3 @@ endef
 
 space := $(empty) $(empty)
 comma := ,
-
-# CLOCK TREE
-# The tree builder spends skew on the data paths unless it is bounded, and the port registers then drift from
-# the mean arrival that the port budgets count from.
-export CTS_OPTIONS := -max_skew 0.3
