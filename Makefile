@@ -25,7 +25,7 @@ include tools/tools.mk
 include mk/checks.mk
 -include mk/power.mk
 
-.PHONY: all synth floorplan place cts groute route final gds layout views handoff check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan place cts groute route eco final gds layout views handoff check-floorplan check-floorplan-fault \
 	equivalence early picture signoff ci clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place layout
@@ -40,7 +40,7 @@ define stamp
 endef
 
 STAMPS := $(FLOW)/stamps
-FLOW_SETTINGS := flow/settings.tcl tools/tools.mk
+FLOW_SETTINGS := flow/settings.tcl tools/layout.tcl tools/tools.mk
 
 $(STAMPS)/synth.sum: $(RTL) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -69,7 +69,11 @@ $(STAMPS)/global_route.sum: $(FLOW)/7_cts.odb flow/global_route.tcl $(ROUTE_INPU
 	$(stamp)
 $(STAMPS)/route.sum: $(FLOW)/8_groute.odb flow/route.tcl $(ROUTE_INPUTS) FORCE
 	$(stamp)
-$(STAMPS)/final.sum: $(FLOW)/9_route.odb flow/final.tcl $(ROUTE_INPUTS) FORCE
+$(STAMPS)/extract_%.sum: $(FLOW)/%.def flow/extract.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(STAMPS)/eco.sum: $(FLOW)/9_route.odb $(FLOW)/9_route_max.spef $(FLOW)/9_route_min.spef flow/eco.tcl $(ROUTE_INPUTS) FORCE
+	$(stamp)
+$(STAMPS)/final.sum: $(FLOW)/9_eco.odb $(FLOW)/9_eco_max.spef $(FLOW)/9_eco_min.spef flow/final.tcl $(ROUTE_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/gds.sum: $(FLOW)/10_final.def flow/gds.py FORCE
 	$(stamp)
@@ -77,7 +81,7 @@ $(STAMPS)/final_picture.sum: $(FLOW)/10_final.def flow/picture.tcl FORCE
 	$(stamp)
 $(STAMPS)/abstract.sum: $(FLOW)/10_final.odb flow/abstract.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(STAMPS)/views_%.sum: $(FLOW)/10_final.odb $(FLOW)/10_final.spef $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/views_%.sum: $(FLOW)/10_final.odb $(FLOW)/10_final_max.spef $(FLOW)/10_final_min.spef $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -132,6 +136,7 @@ place: $(FLOW)/check_func.rpt $(FLOW)/check_shift.rpt $(FLOW)/6_place.png
 cts: $(FLOW)/7_cts.odb
 groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/9_route.odb
+eco: $(FLOW)/9_eco.odb
 final: $(FLOW)/10_final.odb
 gds: $(FLOW)/final.gds
 layout: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/10_final.png views
@@ -147,9 +152,29 @@ $(FLOW)/8_groute.odb: $(STAMPS)/global_route.sum
 $(FLOW)/9_route.odb: $(STAMPS)/route.sum
 	$(call layout_stage,route)
 
-$(FLOW)/10_final.odb $(FLOW)/10_final.def $(FLOW)/10_final.v $(FLOW)/10_final.spef &: $(STAMPS)/final.sum
+# EXTRACTION
+# The routed layouts are extracted in OpenROAD, whose extraction the sign-off uses too. The router's own
+# extraction read logic paths up to 0.11 ns slower than the sign-off did (run r14).
+$(FLOW)/%.spef $(FLOW)/%_max.spef $(FLOW)/%_min.spef &: $(STAMPS)/extract_%.sum
+	SECONDS=0; EXTRACT_DEF=$(FLOW)/$*.def EXTRACT_STEM=$(FLOW)/$* openroad -no_init -exit flow/extract.tcl \
+		> $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }; \
+		echo "extract_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
+	grep '^extract:' $(FLOW)/logs/extract_$*.log
+
+# ECO
+# The last repair runs on the routed database against wires extracted at the sign-off corners.
+$(FLOW)/9_eco.odb $(FLOW)/9_eco.def &: $(STAMPS)/eco.sum
+	$(call layout_stage,eco)
+	grep '^eco:' $(FLOW)/logs/eco.log
+	grep '^worst\|^tns' $(FLOW)/eco_before_summary.rpt
+
+$(FLOW)/10_final.odb $(FLOW)/10_final.def $(FLOW)/10_final.v &: $(STAMPS)/final.sum
 	$(call layout_stage,final)
 	cat $(FLOW)/final_summary.rpt
+
+# The hand-off parasitics are those of the ECO's layout, which the final stage only writes out again.
+$(FLOW)/10_final%spef: $(FLOW)/9_eco%spef
+	cp $< $@
 
 # The sign-off configuration reads the routed layout under these names.
 $(FLOW)/final.def: $(FLOW)/10_final.def

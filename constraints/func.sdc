@@ -19,6 +19,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
+# Slew limit on every net, well inside the cells' tables, so that long wires are buffered at placement.
+set_max_transition 0.75 [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

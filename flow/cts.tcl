@@ -6,8 +6,6 @@ source flow/scenes.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so no leaf buffer drives more than eight sinks.
-set tree_options {}
-if {[info exists ::env(CTS_OPTIONS)]} { set tree_options $::env(CTS_OPTIONS) }
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 

@@ -17,7 +17,7 @@ global_route -congestion_report_file $build/groute_congestion.rpt -verbose
 set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_slew
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

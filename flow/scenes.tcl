@@ -10,6 +10,29 @@ define_scene shift_fast -mode shift -liberty $fast_libs
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# EXTRACTED PARASITICS
+proc read_extracted {stem} {
+    foreach scene {func_slow shift_slow} { read_spef -corner $scene ${stem}_max.spef }
+    foreach scene {func_fast shift_fast} { read_spef -corner $scene ${stem}_min.spef }
+}
+
+# SLEW REPAIR
+# scan_en and test_mode are constant in both modes, so the timer gives their trees no slew and the repair
+# would skip them, while the sign-off holds them to the slew limit too. Their case analysis is lifted for
+# the slew repair and set again after it.
+proc repair_slew {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis $test_ports
+    }
+    repair_design
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value $test_ports
+    }
+}
+
 # REPORTS
 proc report_stage {stage} {
     set build $::build

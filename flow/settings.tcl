@@ -3,6 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set top telluride_jd
 set_thread_count 4
+source tools/layout.tcl
 
 # LIBRARIES
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -59,3 +60,8 @@ set signal_layers Metal2-Metal5
 # FILL
 # Filler cells only: the decap cells break the Metal1 spacing rule next to their neighbours.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Margins of the repair after routing, against extracted wires at the sign-off corners.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.05

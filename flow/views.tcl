@@ -5,8 +5,8 @@ source flow/settings.tcl
 # the slow corner's clock-to-output and so hide hold misses at the chip.
 set corner $::env(VIEW_CORNER)
 switch $corner {
-    slow { set libs $slow_libs }
-    fast { set libs $fast_libs }
+    slow { set libs $slow_libs; set parasitics max }
+    fast { set libs $fast_libs; set parasitics min }
     default { error "VIEW_CORNER is slow or fast, not $corner" }
 }
 foreach lib $libs { read_liberty $lib }
@@ -18,8 +18,7 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The extraction rules hold a single process corner, so the final stage writes one SPEF for both corners.
-read_spef $build/10_final.spef
+read_spef $build/10_final_$parasitics.spef
 
 # TIMING MODEL
 report_checks -path_delay min_max -format end -digits 3
