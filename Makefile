@@ -7,6 +7,16 @@ SHELL := /bin/bash
 TOP := telluride_jd
 FLOW := build/flow
 VIEWS := $(FLOW)/views
+
+# ROUTED LAYOUT
+# The GDS, the pictures, the hand-off views and the checks of the routed layout read it under these names, so
+# that a later stage which writes another database is named here alone.
+FINAL_ODB := $(FLOW)/10_final.odb
+FINAL_DEF := $(FLOW)/10_final.def
+FINAL_SPEF := $(FLOW)/10_final.spef
+FINAL_NETLIST := $(FLOW)/10_final.v
+FINAL_GDS := $(FLOW)/final.gds
+VIEW_LAYOUT := VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(FINAL_SPEF)
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 
@@ -71,13 +81,13 @@ $(STAMPS)/route.sum: $(FLOW)/8_groute.odb flow/route.tcl $(ROUTE_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/final.sum: $(FLOW)/9_route.odb flow/final.tcl $(ROUTE_INPUTS) FORCE
 	$(stamp)
-$(STAMPS)/gds.sum: $(FLOW)/10_final.def flow/gds.py FORCE
+$(STAMPS)/gds.sum: $(FINAL_DEF) flow/gds.py FORCE
 	$(stamp)
-$(STAMPS)/final_picture.sum: $(FLOW)/10_final.def flow/picture.tcl FORCE
+$(STAMPS)/final_picture.sum: $(FINAL_DEF) flow/picture.tcl FORCE
 	$(stamp)
-$(STAMPS)/abstract.sum: $(FLOW)/10_final.odb flow/abstract.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/abstract.sum: $(FINAL_ODB) flow/abstract.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(STAMPS)/views_%.sum: $(FLOW)/10_final.odb $(FLOW)/10_final.spef $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/views_%.sum: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -132,9 +142,9 @@ place: $(FLOW)/check_func.rpt $(FLOW)/check_shift.rpt $(FLOW)/6_place.png
 cts: $(FLOW)/7_cts.odb
 groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/9_route.odb
-final: $(FLOW)/10_final.odb
-gds: $(FLOW)/final.gds
-layout: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/10_final.png views
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+layout: $(FINAL_GDS) $(FLOW)/final.def $(FLOW)/10_final.png views
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
 	$(call layout_stage,cts)
@@ -152,7 +162,7 @@ $(FLOW)/10_final.odb $(FLOW)/10_final.def $(FLOW)/10_final.v $(FLOW)/10_final.sp
 	cat $(FLOW)/final_summary.rpt
 
 # The sign-off configuration reads the routed layout under these names.
-$(FLOW)/final.def: $(FLOW)/10_final.def
+$(FLOW)/final.def: $(FINAL_DEF)
 	cp $< $@
 
 # GDS
@@ -162,9 +172,9 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	$(SRAM_KIT)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-$(FLOW)/final.gds: $(STAMPS)/gds.sum
+$(FINAL_GDS): $(STAMPS)/gds.sum
 	SECONDS=0; klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd design=$(FLOW)/10_final.def -rd output=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd design=$(FINAL_DEF) -rd output=$@ \
 		-r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }; \
 		echo "gds $$SECONDS s" >> $(FLOW)/logs/times.txt
 	grep '^gds:' $(FLOW)/logs/gds.log
@@ -181,22 +191,25 @@ $(VIEWS)/func.sdc: constraints/func.sdc
 	if grep -n 'set_driving_cell' $@; then echo "a driver is left in $@"; exit 1; fi
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
-	$(call layout_stage,abstract)
+	@mkdir -p $(@D)
+	SECONDS=0; VIEW_ODB=$(FINAL_ODB) VIEW_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1 || \
+		{ tail -20 $(FLOW)/logs/abstract.log; exit 1; }; echo "abstract $$SECONDS s" >> $(FLOW)/logs/times.txt
 
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
-	SECONDS=0; VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.sdc $(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || \
-		{ tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
+	SECONDS=0; $(VIEW_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.sdc VIEW_LIB=$@ $(LAYOUT) flow/views.tcl \
+		> $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; \
+		echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
 
 # HAND-OFF
 HANDOFF := build/handoff
 
-handoff: check-views $(FLOW)/final.gds $(FLOW)/10_final.v $(FLOW)/10_final.spef constraints/func.sdc constraints/shift.sdc
+handoff: check-views $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) constraints/func.sdc constraints/shift.sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(FLOW)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(HANDOFF)/
-	cp $(FLOW)/10_final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW)/10_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
+	cp $(FINAL_SPEF) $(HANDOFF)/$(TOP).spef
 	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
 	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
 	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS && cat SHA256SUMS
@@ -210,7 +223,7 @@ $(FLOW)/6_place.png: $(STAMPS)/picture.sum
 	test -s $@
 
 $(FLOW)/10_final.png: $(STAMPS)/final_picture.sum
-	PICTURE_DEF=$(FLOW)/10_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/final_picture.log 2>&1
 	test -s $@
 

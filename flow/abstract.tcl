@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build/10_final.odb
+read_db $::env(VIEW_ODB)
 
 # KEEP-OUT
 # The keep-out is held by obstructions on every routing layer, which only keep the router out of the corner.
@@ -14,5 +14,6 @@ foreach obstruction [$block getObstructions] {
     if {[$box xMin] >= $keepout_left && [$box yMin] >= $keepout_bottom} { odb::dbObstruction_destroy $obstruction }
 }
 
-file mkdir $build/views
-write_abstract_lef $build/views/$top.lef
+set lef $::env(VIEW_LEF)
+file mkdir [file dirname $lef]
+write_abstract_lef $lef

@@ -12,16 +12,15 @@ switch $corner {
 foreach lib $libs { read_liberty $lib }
 
 # DESIGN AND CONSTRAINTS
-read_db $build/10_final.odb
+read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The extraction rules hold a single process corner, so the final stage writes one SPEF for both corners.
-read_spef $build/10_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL
 report_checks -path_delay min_max -format end -digits 3
-file mkdir $build/views
-write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEW_LIB)

@@ -1,5 +1,5 @@
 CHECKS := build/checks
-CHECK_NETLIST ?= $(FLOW)/10_final.v
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -147,10 +147,10 @@ check-em-fault: check-em tests/cases/em_scale_current.awk tests/cases/em_unparse
 VIEW_FAULT := $(CHECKS)/views
 
 # $(call check_views,LEF,SLOW_LIB,FAST_LIB)
-check_views = python3 scripts/checks/views.py --lef $(1) --slow $(2) --fast $(3) --netlist $(FLOW)/10_final.v \
+check_views = python3 scripts/checks/views.py --lef $(1) --slow $(2) --fast $(3) --netlist $(FINAL_NETLIST) \
               --settings flow/settings.tcl
 
-check-views: views $(FLOW)/10_final.v scripts/checks/views.py
+check-views: views $(FINAL_NETLIST) scripts/checks/views.py
 	$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP)_fast.lib)
 
 # Three bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
