@@ -16,6 +16,11 @@ FINAL_DEF := $(FLOW)/10_final.def
 FINAL_SPEF := $(FLOW)/10_final.spef
 FINAL_NETLIST := $(FLOW)/10_final.v
 FINAL_GDS := $(FLOW)/final.gds
+
+# Hand-off views of each mode and corner
+MODES := func shift
+CORNERS := slow fast
+STANDALONE_SDCS := $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_LAYOUT := VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(FINAL_SPEF)
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
@@ -87,7 +92,9 @@ $(STAMPS)/final_picture.sum: $(FINAL_DEF) flow/picture.tcl FORCE
 	$(stamp)
 $(STAMPS)/abstract.sum: $(FINAL_ODB) flow/abstract.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(STAMPS)/views_%.sum: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/standalone_%.sum: $(FINAL_ODB) $(FINAL_SPEF) constraints/%.sdc flow/standalone_sdc.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(STAMPS)/views_%.sum: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model_func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -180,38 +187,46 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	grep '^gds:' $(FLOW)/logs/gds.log
 
 # HAND-OFF VIEWS
-# The abstract, and a timing model for each corner in a session of its own.
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
-
-# The models are written from the functional constraints without their input drivers, because the model
-# can count the clock port's driving cell into every arc. The chip brings its own drivers.
-$(VIEWS)/func.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/^\s*set_driving_cell/d' $< > $@
-	if grep -n 'set_driving_cell' $@; then echo "a driver is left in $@"; exit 1; fi
+# The abstract, the stand-alone constraints of each mode, and a timing model for each corner in a session of
+# its own.
+views: $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
 	@mkdir -p $(@D)
 	SECONDS=0; VIEW_ODB=$(FINAL_ODB) VIEW_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1 || \
 		{ tail -20 $(FLOW)/logs/abstract.log; exit 1; }; echo "abstract $$SECONDS s" >> $(FLOW)/logs/times.txt
 
+# The source constraints count the port budgets from the mean clock arrival through the sign-off command's
+# procedures. The stand-alone copy names the register that stands for that arrival in the routed layout.
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/standalone_%.sum
+	@mkdir -p $(@D)
+	SECONDS=0; $(VIEW_LAYOUT) VIEW_SOURCE_SDC=constraints/$*.sdc VIEW_SDC=$@ $(LAYOUT) flow/standalone_sdc.tcl \
+		> $(FLOW)/logs/standalone_$*.log 2>&1 || { tail -20 $(FLOW)/logs/standalone_$*.log; rm -f $@; exit 1; }; \
+		echo "standalone_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
+	grep '^FIGURE reference_offset' $(FLOW)/logs/standalone_$*.log
+
+# The models are written without the input drivers, because the model can count the clock port's driving cell
+# into every arc. The chip brings its own drivers.
+$(VIEWS)/model_%.sdc: $(VIEWS)/$(TOP)_%.sdc
+	sed '/^\s*set_driving_cell/d' $< > $@
+	if grep -n 'set_driving_cell' $@; then echo "a driver is left in $@"; exit 1; fi
+
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
-	SECONDS=0; $(VIEW_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.sdc VIEW_LIB=$@ $(LAYOUT) flow/views.tcl \
+	SECONDS=0; $(VIEW_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/model_func.sdc VIEW_LIB=$@ $(LAYOUT) flow/views.tcl \
 		> $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; \
 		echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
 
 # HAND-OFF
 HANDOFF := build/handoff
 
-handoff: check-views $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) constraints/func.sdc constraints/shift.sdc
+handoff: check-views check-sdc $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(HANDOFF)/
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
 	cp $(FINAL_SPEF) $(HANDOFF)/$(TOP).spef
-	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	cp $(STANDALONE_SDCS) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS && cat SHA256SUMS
 
 # PICTURE

@@ -11,10 +11,10 @@ CHECK_RTL := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 include tools/checks.mk
 
 .PHONY: checks checks-fault check-scan check-scan-fault check-reset check-reset-fault check-em check-em-fault \
-	check-views check-views-fault
+	check-views check-views-fault check-sdc check-sdc-fault
 
-checks: check-scan check-reset check-em check-views
-checks-fault: check-scan-fault check-reset-fault check-em-fault check-views-fault
+checks: check-scan check-reset check-em check-views check-sdc
+checks-fault: check-scan-fault check-reset-fault check-em-fault check-views-fault check-sdc-fault
 
 # The bad inputs must fail: a passing run ends the target with an error.
 define expect_failure
@@ -172,3 +172,45 @@ check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/vie
 		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/unparsed_line.log,the views check)
 	grep '^FAIL  .*unparsed_line.lib:[0-9]*: line not understood' $(VIEW_FAULT)/unparsed_line.log
 	@echo "views faults: all three bad inputs failed as expected"
+
+# STAND-ALONE CONSTRAINTS
+# Each mode is timed at each corner in a session of its own, once with the source constraints and once with
+# the stand-alone copy, and the worst slacks must agree within 1 ps.
+SDC_CHECK := $(CHECKS)/sdc
+
+# $(call sdc_slack,SDC,CORNER,LOG)
+sdc_slack = $(VIEW_LAYOUT) VIEW_SDC=$(1) VIEW_CORNER=$(2) $(LAYOUT) scripts/checks/sdc_slack.tcl > $(3) 2>&1 || \
+            { tail -20 $(3); exit 1; }
+
+SDC_SLACK_LOGS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach constraints,source alone,\
+                  $(SDC_CHECK)/$(mode)_$(corner)_$(constraints).log)))
+SDC_PAIRS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+             --slack $(SDC_CHECK)/$(mode)_$(corner)_source.log $(SDC_CHECK)/$(mode)_$(corner)_alone.log))
+
+check-sdc: $(STANDALONE_SDCS) $(FINAL_ODB) $(FINAL_SPEF) scripts/checks/sdc_slack.tcl scripts/checks/standalone_sdc.py
+	rm -f $(SDC_SLACK_LOGS)
+	mkdir -p $(SDC_CHECK)
+	SECONDS=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		$(call sdc_slack,constraints/$$mode.sdc,$$corner,$(SDC_CHECK)/$${mode}_$${corner}_source.log); \
+		$(call sdc_slack,$(VIEWS)/$(TOP)_$$mode.sdc,$$corner,$(SDC_CHECK)/$${mode}_$${corner}_alone.log); \
+	done; done; echo "constraint timing $$SECONDS s"
+	python3 scripts/checks/standalone_sdc.py $(addprefix --sdc ,$(STANDALONE_SDCS)) $(SDC_PAIRS)
+
+# Two bad copies of the functional constraints: one that still sources the sign-off command's procedures, and
+# one whose budgets count from the clock's source instead of the reference register.
+check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_reference.sed
+	rm -rf $(SDC_CHECK)/fault && mkdir -p $(SDC_CHECK)/fault
+	sed -f tests/cases/sdc_sourced.sed $(VIEWS)/$(TOP)_func.sdc > $(SDC_CHECK)/fault/sourced.sdc
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/sourced.sdc \
+		--slack $(SDC_CHECK)/func_slow_source.log $(SDC_CHECK)/func_slow_alone.log \
+		> $(SDC_CHECK)/fault/sourced.log,the constraint check)
+	grep '^FAIL  sourced.sdc calls only SDC commands .*not SDC: source' $(SDC_CHECK)/fault/sourced.log
+	sed -f tests/cases/sdc_source_reference.sed $(VIEWS)/$(TOP)_func.sdc > $(SDC_CHECK)/fault/source_reference.sdc
+	for corner in $(CORNERS); do \
+		$(call sdc_slack,$(SDC_CHECK)/fault/source_reference.sdc,$$corner,$(SDC_CHECK)/fault/func_$${corner}_alone.log); \
+	done
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/source_reference.sdc \
+		$(foreach corner,$(CORNERS),--slack $(SDC_CHECK)/func_$(corner)_source.log \
+		$(SDC_CHECK)/fault/func_$(corner)_alone.log) > $(SDC_CHECK)/fault/source_reference.log,the constraint check)
+	grep '^FAIL  func_slow: worst slack within 1 ps .*hold_ns' $(SDC_CHECK)/fault/source_reference.log
+	@echo "constraint faults: both bad copies failed as expected"

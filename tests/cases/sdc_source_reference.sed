@@ -1,0 +1,1 @@
+s/ -reference_pin \$outside_pin//

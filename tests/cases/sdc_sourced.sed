@@ -1,0 +1,2 @@
+/^# PORT BUDGETS$/a\
+source /opt/signoff/sdc.tcl
