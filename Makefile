@@ -21,7 +21,9 @@ FINAL_GDS := $(FLOW)/final.gds
 MODES := func shift
 CORNERS := slow fast
 STANDALONE_SDCS := $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+TIMING_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_LAYOUT := VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(FINAL_SPEF)
+
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 
@@ -94,7 +96,9 @@ $(STAMPS)/abstract.sum: $(FINAL_ODB) flow/abstract.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(STAMPS)/standalone_%.sum: $(FINAL_ODB) $(FINAL_SPEF) constraints/%.sdc flow/standalone_sdc.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(STAMPS)/views_%.sum: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model_func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/views_func_%.sum: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model_func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(STAMPS)/views_shift_%.sum: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model_shift.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -187,9 +191,8 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	grep '^gds:' $(FLOW)/logs/gds.log
 
 # HAND-OFF VIEWS
-# The abstract, the stand-alone constraints of each mode, and a timing model for each corner in a session of
-# its own.
-views: $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+# The abstract, the stand-alone constraints of each mode, and a timing model of each mode at each corner.
+views: $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(TIMING_MODELS)
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
 	@mkdir -p $(@D)
@@ -211,9 +214,11 @@ $(VIEWS)/model_%.sdc: $(VIEWS)/$(TOP)_%.sdc
 	sed '/^\s*set_driving_cell/d' $< > $@
 	if grep -n 'set_driving_cell' $@; then echo "a driver is left in $@"; exit 1; fi
 
+# Each model is written in a session of its own.
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
-	SECONDS=0; $(VIEW_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/model_func.sdc VIEW_LIB=$@ $(LAYOUT) flow/views.tcl \
-		> $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; \
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); SECONDS=0; \
+		$(VIEW_LAYOUT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/model_$$mode.sdc VIEW_LIB=$@ \
+		$(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; \
 		echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
 
 # HAND-OFF
@@ -223,10 +228,9 @@ handoff: check-views check-sdc $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(HANDOFF)/
+	cp $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(TIMING_MODELS) $(HANDOFF)/
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
 	cp $(FINAL_SPEF) $(HANDOFF)/$(TOP).spef
-	cp $(STANDALONE_SDCS) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS && cat SHA256SUMS
 
 # PICTURE

@@ -13,7 +13,6 @@ foreach lib $libs { read_liberty $lib }
 
 # DESIGN AND CONSTRAINTS
 read_db $::env(VIEW_ODB)
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
@@ -23,4 +22,4 @@ read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL
 report_checks -path_delay min_max -format end -digits 3
-write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEW_LIB)
+write_timing_model -library_name ${top}_$::env(VIEW_MODE)_$corner -cell_name $top $::env(VIEW_LIB)

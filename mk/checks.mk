@@ -142,36 +142,48 @@ check-em-fault: check-em tests/cases/em_scale_current.awk tests/cases/em_unparse
 	@echo "current density faults: all four bad inputs failed as expected"
 
 # HAND-OFF VIEWS
-# The abstract, both timing models and the final netlist must name the same pins, and the fast model's
-# clock-to-output must lie below the slow one's everywhere.
+# The abstract, every timing model and the final netlist must name the same pins, the fast models'
+# clock-to-output must lie below the slow ones' everywhere, and the shift models must time the scan pins.
 VIEW_FAULT := $(CHECKS)/views
+VIEW_LEF := $(VIEWS)/$(TOP).lef
 
-# $(call check_views,LEF,SLOW_LIB,FAST_LIB)
-check_views = python3 scripts/checks/views.py --lef $(1) --slow $(2) --fast $(3) --netlist $(FINAL_NETLIST) \
-              --settings flow/settings.tcl
+# $(call check_views,LEF,MODELS), with the models of func and shift at the slow and fast corners in that order
+check_views = python3 scripts/checks/views.py --lef $(1) \
+              --model func slow $(word 1,$(2)) --model func fast $(word 2,$(2)) \
+              --model shift slow $(word 3,$(2)) --model shift fast $(word 4,$(2)) \
+              --netlist $(FINAL_NETLIST) --settings flow/settings.tcl
+
+# $(call models_with,MODE_CORNER,FILE): the models with one of them replaced by a bad copy
+models_with = $(patsubst %_$(1).lib,$(2),$(TIMING_MODELS))
 
 check-views: views $(FINAL_NETLIST) scripts/checks/views.py
-	$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP)_fast.lib)
+	$(call check_views,$(VIEW_LEF),$(TIMING_MODELS))
 
-# Three bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
-# can write it, an abstract without m_soft_tvalid, and a slow model with a line that is not Liberty.
+# Four bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
+# can write it, an abstract without m_soft_tvalid, a slow model with a line that is not Liberty, and a shift
+# model without the clock-to-output of scan_out[3].
 check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/views_lost_pin.sed \
-		tests/cases/views_unparsed_line.sed
+		tests/cases/views_unparsed_line.sed tests/cases/views_scan_out_arc.awk
 	rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
-	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_func_fast.lib \
 		> $(VIEW_FAULT)/slow_delays.lib
-	$(call expect_failure,$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,\
-		$(VIEW_FAULT)/slow_delays.lib) > $(VIEW_FAULT)/slow_delays.log,the views check)
-	grep '^FAIL  every fast clock-to-output value below the slow one' $(VIEW_FAULT)/slow_delays.log
-	sed -f tests/cases/views_lost_pin.sed $(VIEWS)/$(TOP).lef > $(VIEW_FAULT)/lost_pin.lef
-	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/lost_pin.lef,$(VIEWS)/$(TOP)_slow.lib,\
-		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/lost_pin.log,the views check)
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,func_fast,$(VIEW_FAULT)/slow_delays.lib)) \
+		> $(VIEW_FAULT)/slow_delays.log,the views check)
+	grep '^FAIL  func: every fast clock-to-output value below the slow one' $(VIEW_FAULT)/slow_delays.log
+	sed -f tests/cases/views_lost_pin.sed $(VIEW_LEF) > $(VIEW_FAULT)/lost_pin.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/lost_pin.lef,$(TIMING_MODELS)) \
+		> $(VIEW_FAULT)/lost_pin.log,the views check)
 	grep '^FAIL  LEF pins equal the netlist ports .*lacks m_soft_tvalid' $(VIEW_FAULT)/lost_pin.log
-	sed -f tests/cases/views_unparsed_line.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEW_FAULT)/unparsed_line.lib
-	$(call expect_failure,$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEW_FAULT)/unparsed_line.lib,\
-		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/unparsed_line.log,the views check)
+	sed -f tests/cases/views_unparsed_line.sed $(VIEWS)/$(TOP)_func_slow.lib > $(VIEW_FAULT)/unparsed_line.lib
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,func_slow,$(VIEW_FAULT)/unparsed_line.lib)) \
+		> $(VIEW_FAULT)/unparsed_line.log,the views check)
 	grep '^FAIL  .*unparsed_line.lib:[0-9]*: line not understood' $(VIEW_FAULT)/unparsed_line.log
-	@echo "views faults: all three bad inputs failed as expected"
+	awk -f tests/cases/views_scan_out_arc.awk $(VIEWS)/$(TOP)_shift_slow.lib > $(VIEW_FAULT)/scan_out_arc.lib
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,shift_slow,$(VIEW_FAULT)/scan_out_arc.lib)) \
+		> $(VIEW_FAULT)/scan_out_arc.log,the views check)
+	grep '^FAIL  shift slow: setup, hold and clock-to-output arcs .*lacks scan_out\[3\] rising_edge' \
+		$(VIEW_FAULT)/scan_out_arc.log
+	@echo "views faults: all four bad inputs failed as expected"
 
 # STAND-ALONE CONSTRAINTS
 # Each mode is timed at each corner in a session of its own, once with the source constraints and once with

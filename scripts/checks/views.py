@@ -6,6 +6,8 @@ import sys
 from collections import Counter, defaultdict
 
 CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 
 
@@ -135,8 +137,9 @@ def table(group, path):
 
 
 def liberty_view(path):
-    """Cell name, pins with direction, supply pins, and arcs by (pin, related pin, type, condition, sense)."""
-    _, _, _, groups, _ = read_liberty(path)
+    """Library and cell name, pins with direction, supply pins, and arcs by (pin, related pin, type, condition,
+    sense)."""
+    _, library, _, groups, _ = read_liberty(path)
     cells = [group for group in groups if group[0] == "cell"]
     if len(cells) != 1:
         raise Failure(f"{path}: holds {len(cells)} cells, not one")
@@ -163,7 +166,7 @@ def liberty_view(path):
                    single(timing, "timing_sense", path, timing_line, ""))
             arcs[key].append({group[0]: table(group, path) for group in tables})
     supplies = {member[1][0] for member in members if member[0] == "pg_pin"}
-    return arguments[0], pins, supplies, arcs
+    return library[0], arguments[0], pins, supplies, arcs
 
 
 # ABSTRACT LEF
@@ -327,32 +330,7 @@ def compare_pins(report, name, pins, reference, reference_name):
                  + (f"; other direction: {listed(turned)}" if turned else "") + ")")
 
 
-def run(arguments, report):
-    macro, size, lef_pins, lef_supplies, shapes = read_lef(arguments.lef)
-    slow_cell, slow_pins, slow_supplies, slow_arcs = liberty_view(arguments.slow)
-    fast_cell, fast_pins, fast_supplies, fast_arcs = liberty_view(arguments.fast)
-    ports = netlist_ports(arguments.netlist, macro)
-
-    # NAMES AND PINS
-    report.check(slow_cell == fast_cell == macro, f"cell names: LEF {macro}, slow {slow_cell}, fast {fast_cell}")
-    compare_pins(report, "LEF", lef_pins, ports, "netlist ports")
-    compare_pins(report, "slow Liberty", slow_pins, lef_pins, "LEF pins")
-    compare_pins(report, "fast Liberty", fast_pins, slow_pins, "slow Liberty's")
-    report.check(lef_supplies == slow_supplies == fast_supplies and lef_supplies,
-                 f"supply pins: LEF {listed(lef_supplies)}, slow {listed(slow_supplies)}, fast {listed(fast_supplies)}")
-
-    # ARCS
-    def arc_kinds(arcs):
-        return Counter((key, tuple(sorted(tables))) for key, found in arcs.items() for tables in found)
-
-    slow_kinds, fast_kinds = arc_kinds(slow_arcs), arc_kinds(fast_arcs)
-    different = (slow_kinds - fast_kinds) + (fast_kinds - slow_kinds)
-    report.check(not different and slow_arcs, f"both corners have the same arcs ({sum(map(len, slow_arcs.values()))}"
-                 + (f"; differ at {listed(f'{key[0][0]} {key[0][2]}' for key in different)}" if different else "") + ")")
-
-    # CLOCK TO OUTPUT
-    outputs = [key for key in slow_arcs if key[2] in CLOCK_TO_OUTPUT and slow_pins.get(key[0]) == "output"]
-    report.check(outputs, f"{len(outputs)} clock-to-output arcs on {len({key[0] for key in outputs})} outputs")
+def clock_to_output(report, mode, outputs, slow_arcs, fast_arcs):
     slower, compared = [], 0
     for key in outputs:
         for slow_tables, fast_tables in zip(slow_arcs[key], fast_arcs.get(key, [])):
@@ -369,31 +347,92 @@ def run(arguments, report):
                 if any(f >= s for s, f in pairs):
                     worst = max(pairs, key=lambda pair: pair[1] - pair[0])
                     slower.append(f"{key[0]} {kind}{' early' if key[3] else ''} {worst[1]:.3f} against {worst[0]:.3f} ns")
-    report.check(compared and not slower, f"every fast clock-to-output value below the slow one's ({compared} values"
-                 + (f"; not at {len(slower)} tables: {listed(slower, 3)}" if slower else "") + ")")
+    report.check(compared and not slower, f"{mode}: every fast clock-to-output value below the slow one's "
+                 f"({compared} values" + (f"; not at {len(slower)} tables: {listed(slower, 3)}" if slower else "") + ")")
     for corner, arcs in (("slow", slow_arcs), ("fast", fast_arcs)):
         values = [value for key in outputs for tables in arcs.get(key, []) for kind in DELAY_TABLES
                   for row in tables.get(kind, []) for value in row]
         if values:
-            print(f"FIGURE clock_to_output_{corner}_ns {min(values):.3f} {max(values):.3f}")
+            print(f"FIGURE clock_to_output_{mode}_{corner}_ns {min(values):.3f} {max(values):.3f}")
+
+
+# Scan shift must give every scan input a setup and a hold check and every scan output its clock-to-output.
+SCAN_ARCS = (("scan_in", "input", ("setup_rising", "hold_rising")), ("scan_out", "output", ("rising_edge",)))
+
+
+def scan_arcs(report, corner, pins, arcs):
+    missing, bits = [], 0
+    for name, direction, kinds in SCAN_ARCS:
+        for pin in (pin for pin in pins if pin.split("[")[0] == name):
+            bits += 1
+            if pins[pin] != direction:
+                missing.append(f"{pin} is an {pins[pin]}")
+            found = {key[2] for key in arcs if key[0] == pin and key[1] == "clk"}
+            missing += [f"{pin} {kind}" for kind in kinds if kind not in found]
+    report.check(bits and not missing, f"shift {corner}: setup, hold and clock-to-output arcs on {bits} scan pins"
+                 + (f" (lacks {listed(missing)})" if missing else ""))
+
+
+def run(arguments, report):
+    macro, size, lef_pins, lef_supplies, shapes = read_lef(arguments.lef)
+    ports = netlist_ports(arguments.netlist, macro)
+    models = {}
+    for mode, corner, path in arguments.model:
+        if mode not in MODES or corner not in CORNERS:
+            raise Failure(f"a model for {mode} at {corner}: the modes are {listed(MODES)}, the corners {listed(CORNERS)}")
+        if (mode, corner) in models:
+            raise Failure(f"two models given for {mode} at the {corner} corner")
+        models[mode, corner] = liberty_view(path)
+    absent = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in models]
+    if absent:
+        raise Failure(f"no model for {listed(absent)}")
+
+    # NAMES AND PINS
+    compare_pins(report, "LEF", lef_pins, ports, "netlist ports")
+    for mode, corner in ((mode, corner) for mode in MODES for corner in CORNERS):
+        library, cell, pins, supplies, _ = models[mode, corner]
+        report.check(cell == macro and library == f"{macro}_{mode}_{corner}",
+                     f"{mode} {corner}: library {library}, cell {cell}, LEF {macro}")
+        compare_pins(report, f"{mode} {corner} Liberty", pins, lef_pins, "LEF pins")
+        report.check(supplies == lef_supplies and supplies,
+                     f"{mode} {corner} supply pins: {listed(supplies)}, LEF {listed(lef_supplies)}")
+
+    # ARCS
+    def arc_kinds(arcs):
+        return Counter((key, tuple(sorted(tables))) for key, found in arcs.items() for tables in found)
+
+    for mode in MODES:
+        _, _, slow_pins, _, slow_arcs = models[mode, "slow"]
+        fast_arcs = models[mode, "fast"][4]
+        slow_kinds, fast_kinds = arc_kinds(slow_arcs), arc_kinds(fast_arcs)
+        different = (slow_kinds - fast_kinds) + (fast_kinds - slow_kinds)
+        report.check(not different and slow_arcs, f"{mode}: both corners have the same arcs "
+                     f"({sum(map(len, slow_arcs.values()))}"
+                     + (f"; differ at {listed(f'{key[0][0]} {key[0][2]}' for key in different)}" if different else "")
+                     + ")")
+        outputs = [key for key in slow_arcs if key[2] in CLOCK_TO_OUTPUT and slow_pins.get(key[0]) == "output"]
+        report.check(outputs, f"{mode}: {len(outputs)} clock-to-output arcs on {len({key[0] for key in outputs})} outputs")
+        clock_to_output(report, mode, outputs, slow_arcs, fast_arcs)
+    for corner in CORNERS:
+        _, _, pins, _, arcs = models["shift", corner]
+        scan_arcs(report, corner, pins, arcs)
 
     # KEEP-OUT
-    if arguments.settings:
-        share_x, share_y = keepout_share(arguments.settings)
-        keepout = (share_x * size[0], share_y * size[1], size[0], size[1])
-        inside = {f"{owner} {layer}" for owner, layer, box in shapes
-                  if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]}
-        report.check(not inside, f"no pin or obstruction in the keep-out"
-                     + (f" ({listed(inside)})" if inside else f" ({len(shapes)} shapes)"))
+    share_x, share_y = keepout_share(arguments.settings)
+    keepout = (share_x * size[0], share_y * size[1], size[0], size[1])
+    inside = {f"{owner} {layer}" for owner, layer, box in shapes
+              if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]}
+    report.check(not inside, f"no pin or obstruction in the keep-out"
+                 + (f" ({listed(inside)})" if inside else f" ({len(shapes)} shapes)"))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--slow", required=True, help="Liberty of the slow corner")
-    parser.add_argument("--fast", required=True, help="Liberty of the fast corner")
+    parser.add_argument("--model", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "LIBERTY"),
+                        help="timing model of one mode at one corner")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", help="layout settings with the keep-out shares")
+    parser.add_argument("--settings", required=True, help="layout settings with the keep-out shares")
     arguments = parser.parse_args()
 
     report = Report()
