@@ -198,6 +198,7 @@ $(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
 	@mkdir -p $(@D)
 	SECONDS=0; VIEW_ODB=$(FINAL_ODB) VIEW_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1 || \
 		{ tail -20 $(FLOW)/logs/abstract.log; exit 1; }; echo "abstract $$SECONDS s" >> $(FLOW)/logs/times.txt
+	grep '^outline:' $(FLOW)/logs/abstract.log
 
 # The source constraints count the port budgets from the mean clock arrival through the sign-off command's
 # procedures. The stand-alone copy names the register that stands for that arrival in the routed layout.

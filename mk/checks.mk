@@ -143,7 +143,8 @@ check-em-fault: check-em tests/cases/em_scale_current.awk tests/cases/em_unparse
 
 # HAND-OFF VIEWS
 # The abstract, every timing model and the final netlist must name the same pins, the fast models'
-# clock-to-output must lie below the slow ones' everywhere, and the shift models must time the scan pins.
+# clock-to-output must lie below the slow ones' everywhere, the shift models must time the scan pins, and the
+# abstract's overlap rectangles must give exactly the die without the keep-out.
 VIEW_FAULT := $(CHECKS)/views
 VIEW_LEF := $(VIEWS)/$(TOP).lef
 
@@ -159,11 +160,13 @@ models_with = $(patsubst %_$(1).lib,$(2),$(TIMING_MODELS))
 check-views: views $(FINAL_NETLIST) scripts/checks/views.py
 	$(call check_views,$(VIEW_LEF),$(TIMING_MODELS))
 
-# Four bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
-# can write it, an abstract without m_soft_tvalid, a slow model with a line that is not Liberty, and a shift
-# model without the clock-to-output of scan_out[3].
+# Six bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
+# can write it, an abstract without m_soft_tvalid, a slow model with a line that is not Liberty, a shift model
+# without the clock-to-output of scan_out[3], and two abstracts whose overlap rectangles give the whole
+# rectangle or only its southern part.
 check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/views_lost_pin.sed \
-		tests/cases/views_unparsed_line.sed tests/cases/views_scan_out_arc.awk
+		tests/cases/views_unparsed_line.sed tests/cases/views_scan_out_arc.awk tests/cases/views_full_outline.awk \
+		tests/cases/views_south_outline.awk
 	rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
 	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_func_fast.lib \
 		> $(VIEW_FAULT)/slow_delays.lib
@@ -183,7 +186,16 @@ check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/vie
 		> $(VIEW_FAULT)/scan_out_arc.log,the views check)
 	grep '^FAIL  shift slow: setup, hold and clock-to-output arcs .*lacks scan_out\[3\] rising_edge' \
 		$(VIEW_FAULT)/scan_out_arc.log
-	@echo "views faults: all four bad inputs failed as expected"
+	awk -f tests/cases/views_full_outline.awk $(VIEW_LEF) > $(VIEW_FAULT)/full_outline.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/full_outline.lef,$(TIMING_MODELS)) \
+		> $(VIEW_FAULT)/full_outline.log,the views check)
+	grep '^FAIL  no pin or obstruction in the keep-out (OBS OVERLAP)' $(VIEW_FAULT)/full_outline.log
+	grep '^FAIL  1 overlap rectangles cover the die without the keep-out (beyond it' $(VIEW_FAULT)/full_outline.log
+	awk -f tests/cases/views_south_outline.awk $(VIEW_LEF) > $(VIEW_FAULT)/south_outline.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/south_outline.lef,$(TIMING_MODELS)) \
+		> $(VIEW_FAULT)/south_outline.log,the views check)
+	grep '^FAIL  1 overlap rectangles cover the die without the keep-out (leave' $(VIEW_FAULT)/south_outline.log
+	@echo "views faults: all six bad inputs failed as expected"
 
 # STAND-ALONE CONSTRAINTS
 # Each mode is timed at each corner in a session of its own, once with the source constraints and once with

@@ -181,7 +181,8 @@ LEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 
 
 def read_lef(path):
-    """Macro name, size, signal pins with direction, supply pins, and every rectangle as (owner, layer, box)."""
+    """Macro name, size, signal pins with direction, supply pins, every rectangle as (owner, layer, box), and
+    database units per micron."""
     statements, pending, first = [], [], None
     for number, text in enumerate(open(path), start=1):
         words = text.split("#")[0].replace(";", " ; ").split()
@@ -203,7 +204,7 @@ def read_lef(path):
     if pending:
         raise Failure(f"{path}:{first}: line not understood: {' '.join(pending)[:80]}")
 
-    macro, size, pins, supplies, shapes = None, None, {}, set(), []
+    macro, size, pins, supplies, shapes, units = None, None, {}, set(), [], None
     context, pin, use, direction, layer = ["top"], None, None, None, None
     for words, line in statements:
         keyword, where = words[0], context[-1]
@@ -236,6 +237,8 @@ def read_lef(path):
         elif where == "top" and keyword == "MACRO" and len(words) == 2 and macro is None:
             macro = words[1]
             context.append("macro")
+        elif where == "units" and words[:2] == ["DATABASE", "MICRONS"] and len(words) == 3:
+            units = int(words[2])
         elif where == "units" and keyword in UNIT_STATEMENTS:
             pass
         elif where == "macro" and keyword == "SIZE" and len(words) == 4 and words[2] == "BY":
@@ -276,7 +279,9 @@ def read_lef(path):
         raise Failure(f"{path}: ends inside {context[-1]} (no END LIBRARY)")
     if macro is None or size is None:
         raise Failure(f"{path}: no MACRO with a SIZE")
-    return macro, size, pins, supplies, shapes
+    if units is None:
+        raise Failure(f"{path}: no DATABASE MICRONS in UNITS")
+    return macro, size, pins, supplies, shapes, units
 
 
 # NETLIST PORTS
@@ -373,8 +378,36 @@ def scan_arcs(report, corner, pins, arcs):
                  + (f" (lacks {listed(missing)})" if missing else ""))
 
 
+def outline(report, size, units, keepout, shapes):
+    """The overlap rectangles must cover the die without the keep-out, no more and no less."""
+    die = (0, 0, round(size[0] * units), round(size[1] * units))
+    corner = tuple(round(value * units) for value in keepout)
+    boxes = [tuple(round(value * units) for value in box) for owner, layer, box in shapes
+             if owner == "OBS" and layer == "OVERLAP"]
+    xs = sorted({die[0], die[2], corner[0], corner[2]} | {box[i] for box in boxes for i in (0, 2)})
+    ys = sorted({die[1], die[3], corner[1], corner[3]} | {box[i] for box in boxes for i in (1, 3)})
+    extra = lacking = shape = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            covered = any(box[0] <= left and right <= box[2] and box[1] <= bottom and top <= box[3] for box in boxes)
+            inside = die[0] <= left and right <= die[2] and die[1] <= bottom and top <= die[3]
+            kept_out = corner[0] <= left and right <= corner[2] and corner[1] <= bottom and top <= corner[3]
+            area = (right - left) * (top - bottom) / units / units
+            if covered and not (inside and not kept_out):
+                extra += area
+            if not covered and inside and not kept_out:
+                lacking += area
+            if inside and not kept_out:
+                shape += area
+    report.check(boxes and not extra and not lacking,
+                 f"{len(boxes)} overlap rectangles cover the die without the keep-out"
+                 + (f" (beyond it {extra:.0f} um2" if extra else "")
+                 + (f"{'; ' if extra else ' ('}leave {lacking:.0f} um2 of it open" if lacking else "")
+                 + (")" if extra or lacking else f" ({shape:.0f} um2)"))
+
+
 def run(arguments, report):
-    macro, size, lef_pins, lef_supplies, shapes = read_lef(arguments.lef)
+    macro, size, lef_pins, lef_supplies, shapes, units = read_lef(arguments.lef)
     ports = netlist_ports(arguments.netlist, macro)
     models = {}
     for mode, corner, path in arguments.model:
@@ -417,13 +450,14 @@ def run(arguments, report):
         _, _, pins, _, arcs = models["shift", corner]
         scan_arcs(report, corner, pins, arcs)
 
-    # KEEP-OUT
+    # KEEP-OUT AND OUTLINE
     share_x, share_y = keepout_share(arguments.settings)
-    keepout = (share_x * size[0], share_y * size[1], size[0], size[1])
+    keepout = (round(share_x * size[0] * units) / units, round(share_y * size[1] * units) / units, size[0], size[1])
     inside = {f"{owner} {layer}" for owner, layer, box in shapes
               if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]}
     report.check(not inside, f"no pin or obstruction in the keep-out"
                  + (f" ({listed(inside)})" if inside else f" ({len(shapes)} shapes)"))
+    outline(report, size, units, keepout, shapes)
 
 
 def main():
