@@ -223,15 +223,18 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
 		echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
 
 # HAND-OFF
+# Every view, checked, with the power report at idle, partial and full load, in one folder with its sums.
 HANDOFF := build/handoff
+HANDOFF_POWER := $(FLOW)/power/handoff_power.rpt
 
-handoff: check-views check-sdc $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
+handoff: $(HANDOFF_POWER) check-views check-sdc $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(TIMING_MODELS) $(HANDOFF)/
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
 	cp $(FINAL_SPEF) $(HANDOFF)/$(TOP).spef
+	cp $(HANDOFF_POWER) $(HANDOFF)/$(TOP)_power.rpt
 	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS && cat SHA256SUMS
 
 # PICTURE
