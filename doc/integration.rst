@@ -53,58 +53,66 @@ Physical
 Hand-off views
 ==============
 
-``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views``) and copies them into ``build/handoff/`` with their SHA-256 sums. The abstract and both timing models are written from the routed database in about 10 s.
+``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r09.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-     - written from
    * - ``telluride_jd.gds``
      - the routed layout with the kit's cell and SRAM layouts merged in
-     - ``10_final.def``
    * - ``telluride_jd.lef``
-     - abstract: outline, pins with their antenna data, supply stripes and obstructions
-     - ``10_final.odb``
-   * - ``telluride_jd_slow.lib``
-     - timing model at the slow corner (1.08 V, 125 C)
-     - ``10_final.odb``, ``10_final.spef``, functional constraints
-   * - ``telluride_jd_fast.lib``
-     - timing model at the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAMs)
-     - as the slow model
+     - abstract: the die as its size, the L-shaped outline on the overlap layer, pins with their antenna data, supply stripes and obstructions
+   * - ``telluride_jd_func_slow.lib``, ``telluride_jd_func_fast.lib``
+     - timing models of functional mode at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAMs)
+   * - ``telluride_jd_shift_slow.lib``, ``telluride_jd_shift_fast.lib``
+     - timing models of scan shift at 25 MHz, at the same corners
    * - ``telluride_jd.v``
      - final netlist, without filler cells
-     - ``10_final.odb``
    * - ``telluride_jd.spef``
      - parasitics of the routed layout
-     - ``10_final.odb``
    * - ``telluride_jd_func.sdc``, ``telluride_jd_shift.sdc``
-     - the block's constraints in functional mode and in scan shift
-     - ``constraints/``
+     - the block's constraints in functional mode and in scan shift, standing alone
+   * - ``telluride_jd_power.rpt``
+     - power at idle, partial and full load from the testbench's activity (``HANDOFF_POWER`` in the Makefile)
 
-Timing models
--------------
-
-- Each model is written in a session that loads only its own corner's Liberty. With several corners loaded, a model can carry the slow corner's clock-to-output at the fast corner and hide hold misses at the chip. ``make check-views`` fails unless every fast clock-to-output value lies below the slow one.
-- The models are written in functional mode from ``constraints/func.sdc`` with its ``set_driving_cell`` lines taken out, because the chip brings its own drivers and the model could otherwise count the driver of ``clk`` into every arc.
-- The 5% OCV derates of the functional constraints are counted into the setup, hold and pulse-width checks and into the minimum period. They are not counted into the clock-to-output arcs, so the chip's own derates apply to those. Clock uncertainty counts only in the minimum period.
-- Early values stand in the timing groups with ``sdf_cond : "1'b1"`` and late values in the others.
-- The clock tree's insertion delay is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. The chip must balance its own registers against it.
-- The models hold no path inside the block. Register-to-register timing is signed off at block level and shows at the chip only as the minimum period.
-- ``scan_en`` and ``test_mode`` are held low and carry no arcs, and no model is written for scan shift. The chip times scan shift against the budgets of ``telluride_jd_shift.sdc``.
-- Input bits that the interface specification ignores reach no register and carry no arcs.
-- The kit's extraction rules have a single process corner, so one SPEF serves both corners and the fast model has the same wire parasitics as the slow one.
-- The SRAMs are timed from the kit's own slow and fast views, so the models are no estimates. The models carry no power data. Power figures that rest on the SRAMs' typical Liberty are estimates.
-
-Abstract
---------
-
-- The outline is the die (2,161.44 x 1,451.52 um). ``VDD`` and ``VSS`` are the TopMetal1 stripes, and the obstructions cover Metal1 to Metal5 wherever the block has shapes. TopMetal2 is free over the whole block.
-- The floorplan keeps the router out of the keep-out with obstructions on every routing layer. These are taken off before the abstract is written, so no pin or obstruction lies in the corner, and ``make check-views`` holds that.
-- The outline is still the whole rectangle. The chip's floorplan must allow the PLL to overlap the block in the keep-out corner.
+``make handoff`` stops while the power report is missing, so no hand-off leaves without it.
 
 Constraints
 -----------
 
-The mode SDCs set the port budgets with ``at_mean_arrival`` from the sign-off command's SDC procedures, which they source from its installed folder. A chip flow that reads them needs that file.
+The SDCs in ``constraints/`` are the source. They count every port budget from the mean clock arrival at the block's registers through the sign-off command's procedures, which the chip's team does not have. The hand-off SDCs are built from them on the routed layout and call SDC commands only:
+
+- The procedure call is replaced by one register's clock pin, given to ``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. The register is the one nearest the mean arrival at both corners, and a comment in the file gives its arrival and the mean at each corner.
+- In r09 that is ``u_output_unit.shifted_saturate[0]$_DFFE_PP_/CLK``, clocked 1.672 ns after ``clk`` at the slow corner (0.87 ps before the mean) and 0.716 ns after it at the fast corner (0.49 ps after the mean). The name is the flat netlist's escaped name and stands in braces.
+- The reference register can change with every layout, so the hand-off SDCs must come from the same layout as the netlist and SPEF. ``make`` rebuilds them whenever the layout changes.
+- A timer without ``-reference_pin`` can count the budgets from the clock instead by adding the reference's arrival at the corner that it times to every input and output delay.
+- The files keep the block's ``set_driving_cell`` and ``set_load`` and do not set the clock propagated. The chip's own timing session does that, as the sign-off does.
+
+``make check-sdc`` times each mode at each corner in a session of its own, once with the source SDC and once with the hand-off SDC, and fails unless the worst setup and hold slack agree within 1 ps, over all paths and over the input and output paths alone. On r09 they agree within 0.91 ps at the slow corner and 0.52 ps at the fast one. The sign-off reads one corner a session and takes the register nearest the mean at that corner, so a single reference register can't match both corners exactly. The check also fails if a hand-off SDC calls anything but an SDC command.
+
+Timing models
+-------------
+
+- Each mode has a model at each corner, and each model is written in a session that loads only its own corner's Liberty. With several corners loaded, a model can carry the slow corner's clock-to-output at the fast corner and hide hold misses at the chip. ``make check-views`` fails unless every fast clock-to-output value lies below the slow one in both modes.
+- The models are written from the hand-off SDC of their mode with its ``set_driving_cell`` lines taken out, because the chip brings its own drivers and the model could otherwise count the driver of ``clk`` into every arc.
+- The timer does not follow the scan flops' internal multiplexer, so both modes' models carry the same arcs: the functional models also check ``scan_in``, and the shift models also check the stream inputs. The chip times each mode with its own model.
+- In the shift models ``scan_in`` has a setup and a hold check and ``scan_out`` a clock-to-output arc on every bit (``make check-views`` holds that). With ``test_mode`` high, ``rst_n`` reaches every flop's reset, so its check rises to 4.06 ns at the slow corner and 1.76 ns at the fast one, against at most 0.02 ns in the functional models.
+- The minimum period of the shift models is the functional one (7.947 ns at the slow corner), because the functional paths between flops are still timed. At the 40 ns shift period it binds nothing.
+- The 5% OCV derates of the constraints are counted into the setup, hold and pulse-width checks and into the minimum period. They are not counted into the clock-to-output arcs, so the chip's own derates apply to those. Clock uncertainty counts only in the minimum period.
+- Early values stand in the timing groups with ``sdf_cond : "1'b1"`` and late values in the others.
+- The clock tree's insertion delay is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. The chip must balance its own registers against it.
+- The models hold no path inside the block. Register-to-register timing is signed off at block level and shows at the chip only as the minimum period.
+- ``scan_en`` and ``test_mode`` are held by case analysis in each mode and carry no arcs. Input bits that the interface specification ignores reach no register and carry no arcs.
+- The kit's extraction rules have a single process corner, so one SPEF serves both corners and the fast models have the same wire parasitics as the slow ones.
+- The SRAMs are timed from the kit's own slow and fast views, so the models are no estimates. The models carry no power data.
+
+Abstract
+--------
+
+- ``SIZE`` is the die (2,161.44 x 1,451.52 um). The keep-out for the PLL is the north-east corner from (1,621.08, 967.68) to the die's corner. The block's L-shaped outline is given in the macro's ``OBS`` as two rectangles on the ``OVERLAP`` layer, (0, 0) to (2,161.44, 967.68) and (0, 967.68) to (1,621.08, 1,451.52). A placer that honours overlap shapes can then place the PLL in the corner without an overlap.
+- The kit's ``sg13g2_tech.lef``, both in the PDK and in the flow's platform, defines ``LAYER OVERLAP`` with ``TYPE OVERLAP``, so the chip's technology LEF needs no addition as long as it keeps that layer.
+- The floorplan keeps the router out of the keep-out with obstructions on every routing layer. These are taken off before the abstract is written, so no pin, obstruction or overlap rectangle lies in the corner.
+- ``make check-views`` fails unless the overlap rectangles cover exactly the die without the keep-out and nothing lies in the keep-out.
+- ``VDD`` and ``VSS`` are the TopMetal1 stripes, and the obstructions cover Metal1 to Metal5 wherever the block has shapes. TopMetal2 is free over the whole block.

@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout (run r09)](runs/r09_routed.png)
 
-**Status: the sign-off command passes, one own check is open.** The whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed` on the layout rebuilt after the second design review's changes (run r09), and the project's own checks passed on it except one: two probes from random power-up states fail (the RTL in 3 of 150 edge runs, the final netlist in 1 of 11), and the one traced so far is an artifact of two-state simulation rather than a fault of the design (listed in `signoff/pending`, r11). Until the probes are mended and every failure is traced, the design is not signed off. The outline is the one that 53% utilization gave in run r02: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. `make` also builds the abstract LEF and the Liberty models at the slow and fast corners, and `make handoff` checks every hand-off view and collects it in `build/handoff/` (see `doc/integration.rst`).
+**Status: the sign-off command passes, one own check is open.** The whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed` on the layout rebuilt after the second design review's changes (run r09), and the project's own checks passed on it except one: two probes from random power-up states fail (the RTL in 3 of 150 edge runs, the final netlist in 1 of 11), and the one traced so far is an artifact of two-state simulation rather than a fault of the design (listed in `signoff/pending`, r11). Until the probes are mended and every failure is traced, the design is not signed off. The outline is the one that 53% utilization gave in run r02: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. `make` also builds the abstract LEF, the stand-alone SDC of each mode and the Liberty models of both modes at the slow and fast corners, and `make handoff` checks every hand-off view and collects it in `build/handoff/` (see `doc/integration.rst`).
 
 ## Targets
 
@@ -34,7 +34,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
 | `make signoff` | the whole flow, the whole sign-off and the project's own checks (scan shift, four-state reset, electromigration, hand-off views, power ratios, gated flops, clock figures, power-up states) |
 | `make` | the whole flow from synthesis to the routed database, GDS, abstract LEF and Liberty models, in about 5 minutes |
-| `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty, netlist, SPEF, both mode SDCs) after `make check-views`, in `build/handoff/` |
+| `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make sim`, `make sim-four-state` | the twelve testbench runs in the two-state and the four-state simulator |
 | `signoff run signoff/telluride_jd.toml` | the whole sign-off on the last layout, about an hour |
 
@@ -63,6 +63,6 @@ The design is flat, so flat timing across a hierarchy does not apply.
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
-- The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget procedures.
+- One SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, and their worst slack lies within 0.91 ps of the source constraints' (r09).
 - Two probes from random power-up states fail: the RTL in 3 of 150 edge runs (`make sim-power-up`: seed 77 sends output beats after the reset with no slot pending, seed 124 hangs, seed 143 reopens the sample port early) and the final netlist in 1 of 11 (`make power-up-states`, seed 7, as the synthesized netlist). Seed 77 was traced: its random start set the internal reset to 0 from time zero, so the asynchronous clears never saw a falling edge, and the sequencer's `post_state` (an unused code) and `output_start` stayed set through twelve cycles of reset behind their closed clock gate. A clear in silicon acts on the level, so this is the simulation's, not the design's. The other seeds are not traced yet, and the RTL of r08 fails the same probe at least as often. The power figures come from seed 1.
 - The output stream carries no slot number, so after a slot is discarded for a mismatch the decoder can tell the slots apart only by their order.
