@@ -7,6 +7,26 @@ SHELL := /bin/bash
 TOP := telluride_jd
 FLOW := build/flow
 VIEWS := $(FLOW)/views
+
+# ROUTED LAYOUT
+# The GDS, the pictures, the hand-off views and the checks of the routed layout read it under these names, so
+# that a later stage which writes another database is named here alone.
+FINAL_ODB := $(FLOW)/10_final.odb
+FINAL_DEF := $(FLOW)/10_final.def
+FINAL_SPEF := $(FLOW)/10_final.spef
+FINAL_SPEF_MAX := $(FLOW)/10_final_max.spef
+FINAL_SPEF_MIN := $(FLOW)/10_final_min.spef
+FINAL_CORNER_SPEFS := $(FINAL_SPEF_MAX) $(FINAL_SPEF_MIN)
+FINAL_NETLIST := $(FLOW)/10_final.v
+FINAL_GDS := $(FLOW)/final.gds
+
+# Hand-off views of each mode and corner
+MODES := func shift
+CORNERS := slow fast
+STANDALONE_SDCS := $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+TIMING_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_LAYOUT := VIEW_ODB=$(FINAL_ODB) VIEW_SPEF_MAX=$(FINAL_SPEF_MAX) VIEW_SPEF_MIN=$(FINAL_SPEF_MIN)
+
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 
@@ -75,13 +95,17 @@ $(STAMPS)/eco.sum: $(FLOW)/9_route.odb $(FLOW)/9_route_max.spef $(FLOW)/9_route_
 	$(stamp)
 $(STAMPS)/final.sum: $(FLOW)/9_eco.odb $(FLOW)/9_eco_max.spef $(FLOW)/9_eco_min.spef flow/final.tcl $(ROUTE_INPUTS) FORCE
 	$(stamp)
-$(STAMPS)/gds.sum: $(FLOW)/10_final.def flow/gds.py FORCE
+$(STAMPS)/gds.sum: $(FINAL_DEF) flow/gds.py FORCE
 	$(stamp)
-$(STAMPS)/final_picture.sum: $(FLOW)/10_final.def flow/picture.tcl FORCE
+$(STAMPS)/final_picture.sum: $(FINAL_DEF) flow/picture.tcl FORCE
 	$(stamp)
-$(STAMPS)/abstract.sum: $(FLOW)/10_final.odb flow/abstract.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/abstract.sum: $(FINAL_ODB) flow/abstract.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
-$(STAMPS)/views_%.sum: $(FLOW)/10_final.odb $(FLOW)/10_final_max.spef $(FLOW)/10_final_min.spef $(VIEWS)/func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/standalone_%.sum: $(FINAL_ODB) $(FINAL_CORNER_SPEFS) constraints/%.sdc flow/standalone_sdc.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(STAMPS)/views_func_%.sum: $(FINAL_ODB) $(FINAL_CORNER_SPEFS) $(VIEWS)/model_func.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(STAMPS)/views_shift_%.sum: $(FINAL_ODB) $(FINAL_CORNER_SPEFS) $(VIEWS)/model_shift.sdc flow/views.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -137,9 +161,9 @@ cts: $(FLOW)/7_cts.odb
 groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/9_route.odb
 eco: $(FLOW)/9_eco.odb
-final: $(FLOW)/10_final.odb
-gds: $(FLOW)/final.gds
-layout: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/10_final.png views
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+layout: $(FINAL_GDS) $(FLOW)/final.def $(FLOW)/10_final.png views
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
 	$(call layout_stage,cts)
@@ -177,7 +201,7 @@ $(FLOW)/10_final%spef: $(FLOW)/9_eco%spef
 	cp $< $@
 
 # The sign-off configuration reads the routed layout under these names.
-$(FLOW)/final.def: $(FLOW)/10_final.def
+$(FLOW)/final.def: $(FINAL_DEF)
 	cp $< $@
 
 # GDS
@@ -187,43 +211,60 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	$(SRAM_KIT)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-$(FLOW)/final.gds: $(STAMPS)/gds.sum
+$(FINAL_GDS): $(STAMPS)/gds.sum
 	SECONDS=0; klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd design=$(FLOW)/10_final.def -rd output=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd design=$(FINAL_DEF) -rd output=$@ \
 		-r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }; \
 		echo "gds $$SECONDS s" >> $(FLOW)/logs/times.txt
 	grep '^gds:' $(FLOW)/logs/gds.log
 
 # HAND-OFF VIEWS
-# The abstract, and a timing model for each corner in a session of its own.
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+# The abstract, the stand-alone constraints of each mode, and a timing model of each mode at each corner.
+views: $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(TIMING_MODELS)
 
-# The models are written from the functional constraints without their input drivers, because the model
-# can count the clock port's driving cell into every arc. The chip brings its own drivers.
-$(VIEWS)/func.sdc: constraints/func.sdc
+$(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
 	@mkdir -p $(@D)
+	SECONDS=0; VIEW_ODB=$(FINAL_ODB) VIEW_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1 || \
+		{ tail -20 $(FLOW)/logs/abstract.log; exit 1; }; echo "abstract $$SECONDS s" >> $(FLOW)/logs/times.txt
+	grep '^outline:' $(FLOW)/logs/abstract.log
+
+# The source constraints count the port budgets from the mean clock arrival through the sign-off command's
+# procedures. The stand-alone copy names the register that stands for that arrival in the routed layout.
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/standalone_%.sum
+	@mkdir -p $(@D)
+	SECONDS=0; $(VIEW_LAYOUT) VIEW_SOURCE_SDC=constraints/$*.sdc VIEW_SDC=$@ $(LAYOUT) flow/standalone_sdc.tcl \
+		> $(FLOW)/logs/standalone_$*.log 2>&1 || { tail -20 $(FLOW)/logs/standalone_$*.log; rm -f $@; exit 1; }; \
+		echo "standalone_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
+	grep '^FIGURE reference_offset' $(FLOW)/logs/standalone_$*.log
+
+# The models are written without the input drivers, because the model can count the clock port's driving cell
+# into every arc. The chip brings its own drivers.
+$(VIEWS)/model_%.sdc: $(VIEWS)/$(TOP)_%.sdc
 	sed '/^\s*set_driving_cell/d' $< > $@
 	if grep -n 'set_driving_cell' $@; then echo "a driver is left in $@"; exit 1; fi
 
-$(VIEWS)/$(TOP).lef: $(STAMPS)/abstract.sum
-	$(call layout_stage,abstract)
-
+# Each model is written in a session of its own.
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
-	SECONDS=0; VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.sdc $(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || \
-		{ tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); SECONDS=0; \
+		$(VIEW_LAYOUT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/model_$$mode.sdc VIEW_LIB=$@ \
+		$(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }; \
+		echo "views_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
 
 # HAND-OFF
+# Every view, checked, with the power report at idle, partial and full load, in one folder with its sums.
 HANDOFF := build/handoff
+HANDOFF_POWER := $(FLOW)/power/handoff_power.rpt
 
-handoff: check-views $(FLOW)/final.gds $(FLOW)/10_final.v $(FLOW)/10_final.spef constraints/func.sdc constraints/shift.sdc
+handoff: $(HANDOFF_POWER) check-views check-sdc $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CORNER_SPEFS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(FLOW)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(HANDOFF)/
-	cp $(FLOW)/10_final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW)/10_final.spef $(HANDOFF)/$(TOP).spef
-	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(VIEWS)/$(TOP).lef $(STANDALONE_SDCS) $(TIMING_MODELS) $(HANDOFF)/
+	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
+	cp $(FINAL_SPEF) $(HANDOFF)/$(TOP).spef
+	cp $(FINAL_SPEF_MAX) $(HANDOFF)/$(TOP)_max.spef
+	cp $(FINAL_SPEF_MIN) $(HANDOFF)/$(TOP)_min.spef
+	cp $(HANDOFF_POWER) $(HANDOFF)/$(TOP)_power.rpt
 	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS && cat SHA256SUMS
 
 # PICTURE
@@ -235,7 +276,7 @@ $(FLOW)/6_place.png: $(STAMPS)/picture.sum
 	test -s $@
 
 $(FLOW)/10_final.png: $(STAMPS)/final_picture.sum
-	PICTURE_DEF=$(FLOW)/10_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/final_picture.log 2>&1
 	test -s $@
 

@@ -1,5 +1,5 @@
 CHECKS := build/checks
-CHECK_NETLIST ?= $(FLOW)/10_final.v
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -11,10 +11,10 @@ CHECK_RTL := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 include tools/checks.mk
 
 .PHONY: checks checks-fault check-scan check-scan-fault check-reset check-reset-fault check-em check-em-fault \
-	check-views check-views-fault
+	check-views check-views-fault check-sdc check-sdc-fault
 
-checks: check-scan check-reset check-em check-views
-checks-fault: check-scan-fault check-reset-fault check-em-fault check-views-fault
+checks: check-scan check-reset check-em check-views check-sdc
+checks-fault: check-scan-fault check-reset-fault check-em-fault check-views-fault check-sdc-fault
 
 # The bad inputs must fail: a passing run ends the target with an error.
 define expect_failure
@@ -142,33 +142,99 @@ check-em-fault: check-em tests/cases/em_scale_current.awk tests/cases/em_unparse
 	@echo "current density faults: all four bad inputs failed as expected"
 
 # HAND-OFF VIEWS
-# The abstract, both timing models and the final netlist must name the same pins, and the fast model's
-# clock-to-output must lie below the slow one's everywhere.
+# The abstract, every timing model and the final netlist must name the same pins, the fast models'
+# clock-to-output must lie below the slow ones' everywhere, the shift models must time the scan pins, and the
+# abstract's overlap rectangles must give exactly the die without the keep-out.
 VIEW_FAULT := $(CHECKS)/views
+VIEW_LEF := $(VIEWS)/$(TOP).lef
 
-# $(call check_views,LEF,SLOW_LIB,FAST_LIB)
-check_views = python3 scripts/checks/views.py --lef $(1) --slow $(2) --fast $(3) --netlist $(FLOW)/10_final.v \
-              --settings flow/settings.tcl
+# $(call check_views,LEF,MODELS), with the models of func and shift at the slow and fast corners in that order
+check_views = python3 scripts/checks/views.py --lef $(1) \
+              --model func slow $(word 1,$(2)) --model func fast $(word 2,$(2)) \
+              --model shift slow $(word 3,$(2)) --model shift fast $(word 4,$(2)) \
+              --netlist $(FINAL_NETLIST) --settings flow/settings.tcl
 
-check-views: views $(FLOW)/10_final.v scripts/checks/views.py
-	$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP)_fast.lib)
+# $(call models_with,MODE_CORNER,FILE): the models with one of them replaced by a bad copy
+models_with = $(patsubst %_$(1).lib,$(2),$(TIMING_MODELS))
 
-# Three bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
-# can write it, an abstract without m_soft_tvalid, and a slow model with a line that is not Liberty.
+check-views: views $(FINAL_NETLIST) scripts/checks/views.py
+	$(call check_views,$(VIEW_LEF),$(TIMING_MODELS))
+
+# Six bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
+# can write it, an abstract without m_soft_tvalid, a slow model with a line that is not Liberty, a shift model
+# without the clock-to-output of scan_out[3], and two abstracts whose overlap rectangles give the whole
+# rectangle or only its southern part.
 check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/views_lost_pin.sed \
-		tests/cases/views_unparsed_line.sed
+		tests/cases/views_unparsed_line.sed tests/cases/views_scan_out_arc.awk tests/cases/views_full_outline.awk \
+		tests/cases/views_south_outline.awk
 	rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
-	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_func_fast.lib \
 		> $(VIEW_FAULT)/slow_delays.lib
-	$(call expect_failure,$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEWS)/$(TOP)_slow.lib,\
-		$(VIEW_FAULT)/slow_delays.lib) > $(VIEW_FAULT)/slow_delays.log,the views check)
-	grep '^FAIL  every fast clock-to-output value below the slow one' $(VIEW_FAULT)/slow_delays.log
-	sed -f tests/cases/views_lost_pin.sed $(VIEWS)/$(TOP).lef > $(VIEW_FAULT)/lost_pin.lef
-	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/lost_pin.lef,$(VIEWS)/$(TOP)_slow.lib,\
-		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/lost_pin.log,the views check)
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,func_fast,$(VIEW_FAULT)/slow_delays.lib)) \
+		> $(VIEW_FAULT)/slow_delays.log,the views check)
+	grep '^FAIL  func: every fast clock-to-output value below the slow one' $(VIEW_FAULT)/slow_delays.log
+	sed -f tests/cases/views_lost_pin.sed $(VIEW_LEF) > $(VIEW_FAULT)/lost_pin.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/lost_pin.lef,$(TIMING_MODELS)) \
+		> $(VIEW_FAULT)/lost_pin.log,the views check)
 	grep '^FAIL  LEF pins equal the netlist ports .*lacks m_soft_tvalid' $(VIEW_FAULT)/lost_pin.log
-	sed -f tests/cases/views_unparsed_line.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEW_FAULT)/unparsed_line.lib
-	$(call expect_failure,$(call check_views,$(VIEWS)/$(TOP).lef,$(VIEW_FAULT)/unparsed_line.lib,\
-		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/unparsed_line.log,the views check)
+	sed -f tests/cases/views_unparsed_line.sed $(VIEWS)/$(TOP)_func_slow.lib > $(VIEW_FAULT)/unparsed_line.lib
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,func_slow,$(VIEW_FAULT)/unparsed_line.lib)) \
+		> $(VIEW_FAULT)/unparsed_line.log,the views check)
 	grep '^FAIL  .*unparsed_line.lib:[0-9]*: line not understood' $(VIEW_FAULT)/unparsed_line.log
-	@echo "views faults: all three bad inputs failed as expected"
+	awk -f tests/cases/views_scan_out_arc.awk $(VIEWS)/$(TOP)_shift_slow.lib > $(VIEW_FAULT)/scan_out_arc.lib
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,shift_slow,$(VIEW_FAULT)/scan_out_arc.lib)) \
+		> $(VIEW_FAULT)/scan_out_arc.log,the views check)
+	grep '^FAIL  shift slow: setup, hold and clock-to-output arcs .*lacks scan_out\[3\] rising_edge' \
+		$(VIEW_FAULT)/scan_out_arc.log
+	awk -f tests/cases/views_full_outline.awk $(VIEW_LEF) > $(VIEW_FAULT)/full_outline.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/full_outline.lef,$(TIMING_MODELS)) \
+		> $(VIEW_FAULT)/full_outline.log,the views check)
+	grep '^FAIL  no pin or obstruction in the keep-out (OBS OVERLAP)' $(VIEW_FAULT)/full_outline.log
+	grep '^FAIL  1 overlap rectangles cover the die without the keep-out (beyond it' $(VIEW_FAULT)/full_outline.log
+	awk -f tests/cases/views_south_outline.awk $(VIEW_LEF) > $(VIEW_FAULT)/south_outline.lef
+	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/south_outline.lef,$(TIMING_MODELS)) \
+		> $(VIEW_FAULT)/south_outline.log,the views check)
+	grep '^FAIL  1 overlap rectangles cover the die without the keep-out (leave' $(VIEW_FAULT)/south_outline.log
+	@echo "views faults: all six bad inputs failed as expected"
+
+# STAND-ALONE CONSTRAINTS
+# Each mode is timed at each corner in a session of its own, once with the source constraints and once with
+# the stand-alone copy, and the worst slacks must agree within 1 ps.
+SDC_CHECK := $(CHECKS)/sdc
+
+# $(call sdc_slack,SDC,CORNER,LOG)
+sdc_slack = $(VIEW_LAYOUT) VIEW_SDC=$(1) VIEW_CORNER=$(2) $(LAYOUT) scripts/checks/sdc_slack.tcl > $(3) 2>&1 || \
+            { tail -20 $(3); exit 1; }
+
+SDC_SLACK_LOGS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach constraints,source alone,\
+                  $(SDC_CHECK)/$(mode)_$(corner)_$(constraints).log)))
+SDC_PAIRS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+             --slack $(SDC_CHECK)/$(mode)_$(corner)_source.log $(SDC_CHECK)/$(mode)_$(corner)_alone.log))
+
+check-sdc: $(STANDALONE_SDCS) $(FINAL_ODB) $(FINAL_CORNER_SPEFS) scripts/checks/sdc_slack.tcl scripts/checks/standalone_sdc.py
+	rm -f $(SDC_SLACK_LOGS)
+	mkdir -p $(SDC_CHECK)
+	SECONDS=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		$(call sdc_slack,constraints/$$mode.sdc,$$corner,$(SDC_CHECK)/$${mode}_$${corner}_source.log); \
+		$(call sdc_slack,$(VIEWS)/$(TOP)_$$mode.sdc,$$corner,$(SDC_CHECK)/$${mode}_$${corner}_alone.log); \
+	done; done; echo "constraint timing $$SECONDS s"
+	python3 scripts/checks/standalone_sdc.py $(addprefix --sdc ,$(STANDALONE_SDCS)) $(SDC_PAIRS)
+
+# Two bad copies of the functional constraints: one that still sources the sign-off command's procedures, and
+# one whose budgets count from the clock's source instead of the reference register.
+check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_reference.sed
+	rm -rf $(SDC_CHECK)/fault && mkdir -p $(SDC_CHECK)/fault
+	sed -f tests/cases/sdc_sourced.sed $(VIEWS)/$(TOP)_func.sdc > $(SDC_CHECK)/fault/sourced.sdc
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/sourced.sdc \
+		--slack $(SDC_CHECK)/func_slow_source.log $(SDC_CHECK)/func_slow_alone.log \
+		> $(SDC_CHECK)/fault/sourced.log,the constraint check)
+	grep '^FAIL  sourced.sdc calls only SDC commands .*not SDC: source' $(SDC_CHECK)/fault/sourced.log
+	sed -f tests/cases/sdc_source_reference.sed $(VIEWS)/$(TOP)_func.sdc > $(SDC_CHECK)/fault/source_reference.sdc
+	for corner in $(CORNERS); do \
+		$(call sdc_slack,$(SDC_CHECK)/fault/source_reference.sdc,$$corner,$(SDC_CHECK)/fault/func_$${corner}_alone.log); \
+	done
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/source_reference.sdc \
+		$(foreach corner,$(CORNERS),--slack $(SDC_CHECK)/func_$(corner)_source.log \
+		$(SDC_CHECK)/fault/func_$(corner)_alone.log) > $(SDC_CHECK)/fault/source_reference.log,the constraint check)
+	grep '^FAIL  func_slow: worst slack within 1 ps .*hold_ns' $(SDC_CHECK)/fault/source_reference.log
+	@echo "constraint faults: both bad copies failed as expected"
