@@ -24,6 +24,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 include tools/tools.mk
 include mk/checks.mk
 -include mk/power.mk
+include mk/integration.mk
 
 .PHONY: all synth floorplan place cts groute route final gds layout views handoff check-floorplan check-floorplan-fault \
 	equivalence early picture signoff ci clean-flow FORCE

@@ -1,0 +1,1 @@
+/^BLOCKAGES /,/^END BLOCKAGES$/d
