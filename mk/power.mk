@@ -9,7 +9,9 @@ POWER_RUNS := workload partial idle
 # The activity comes from the random start of seed 1. The workload fails from its first beat at seed 7 on the
 # netlist of r09, which power-up-states keeps as an open miss.
 POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.695
-POWER_LAYOUT := $(FLOW)/10_final.v $(FLOW)/10_final.spef flow/settings.tcl constraints/func.sdc
+POWER_NETLIST ?= $(FLOW)/10_final.v
+POWER_SPEF ?= $(FLOW)/10_final.spef
+POWER_LAYOUT := $(POWER_NETLIST) $(POWER_SPEF) flow/settings.tcl constraints/func.sdc
 POWER_OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: power power-fault gated-flops gated-flops-fault clock-report power-checks power-up-states
@@ -30,7 +32,7 @@ $(POWER_DIR)/cells.v: $(POWER_CELL_LIB)
 POWER_MODEL := $(POWER_DIR)/gates/Vtelluride_jd_tb.mk
 POWER_BIN := $(POWER_DIR)/gates/telluride_jd_tb
 POWER_SIM_SOURCES := $(POWER_DIR)/cells.v scripts/power/sg13g2_slgcp_1.v $(POWER_SRAM_MODELS) \
-                     model/jd_model_pkg.sv tb/telluride_jd_tb.sv $(FLOW)/10_final.v
+                     model/jd_model_pkg.sv tb/telluride_jd_tb.sv $(POWER_NETLIST)
 
 $(POWER_MODEL): $(POWER_SIM_SOURCES)
 	mkdir -p $(@D)
@@ -86,7 +88,8 @@ $(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/window.txt
 
 # POWER
 $(POWER_DIR)/%/power.txt: $(POWER_DIR)/%/activity.saif scripts/power/power.tcl $(POWER_LAYOUT)
-	SECONDS=0; FLOW_BUILD=$(FLOW) POWER_SAIF=$< POWER_RESULT=$@ $(POWER_OPENROAD) scripts/power/power.tcl \
+	SECONDS=0; FLOW_BUILD=$(FLOW) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< POWER_RESULT=$@ \
+		$(POWER_OPENROAD) scripts/power/power.tcl \
 		> $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; rm -f $@; exit 1; }; \
 		echo "$* power $$SECONDS s" >> $(POWER_DIR)/times.txt
 	grep -E '^(annotated pins|standard cells)' $(@D)/power.log
@@ -105,8 +108,8 @@ power-fault: $(POWER_RESULTS) scripts/power/power_ratios.tcl scripts/power/power
 		$(POWER_DIR)/workload/power.txt > $(POWER_DIR)/fault/swapped.log; then \
 		echo "the ratio check passed with swapped windows"; exit 1; fi
 	grep '^FAIL  idle standard-cell power' $(POWER_DIR)/fault/swapped.log
-	if FLOW_BUILD=$(FLOW) POWER_SAIF=tests/cases/no_activity.saif POWER_RESULT=$(POWER_DIR)/fault/no_activity.txt \
-		$(POWER_OPENROAD) scripts/power/power.tcl > $(POWER_DIR)/fault/no_activity.log 2>&1; then \
+	if FLOW_BUILD=$(FLOW) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=tests/cases/no_activity.saif \
+		POWER_RESULT=$(POWER_DIR)/fault/no_activity.txt $(POWER_OPENROAD) scripts/power/power.tcl > $(POWER_DIR)/fault/no_activity.log 2>&1; then \
 		echo "the power script passed without activity"; exit 1; fi
 	grep '^FAIL  0.0% of pins annotated' $(POWER_DIR)/fault/no_activity.log
 
@@ -149,3 +152,37 @@ power-up-states: $(POWER_BIN)
 	done; \
 	echo "FIGURE power_up_failures $$failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF REPORT
+# Total, clock tree, standard cells and SRAMs at each load, with each load's window and testbench run, and the
+# table that the integration notes include. make handoff collects HANDOFF_POWER_REPORT.
+HANDOFF_POWER_REPORT := $(POWER_DIR)/handoff_power.rpt
+POWER_RUN ?= r14
+POWER_REPORT := tclsh scripts/power/power_report.tcl -plusargs "$(POWER_PLUSARGS)" -run $(POWER_RUN)
+POWER_LOADS := full workload $(POWER_DIR)/workload partial partial $(POWER_DIR)/partial idle idle $(POWER_DIR)/idle
+
+.PHONY: power-report power-report-fault
+
+power-report: $(HANDOFF_POWER_REPORT)
+
+$(HANDOFF_POWER_REPORT): $(POWER_RESULTS) scripts/power/power_report.tcl
+	$(POWER_REPORT) -report $@ -rst doc/generated/power.rst $(POWER_LOADS)
+	cat $@
+
+# Two bad full-load results: one with a line that is not a figure, and one without its clock-tree figure.
+POWER_REPORT_FAULT := $(POWER_DIR)/fault/report
+
+power-report-fault: $(POWER_RESULTS) scripts/power/power_report.tcl tests/cases/power_unparsed_line.txt \
+		tests/cases/power_no_clock.sed
+	rm -rf $(POWER_REPORT_FAULT)
+	for case in unparsed no_clock; do \
+		mkdir -p $(POWER_REPORT_FAULT)/$$case; cp $(POWER_DIR)/workload/window.txt $(POWER_REPORT_FAULT)/$$case/; done
+	cat $(POWER_DIR)/workload/power.txt tests/cases/power_unparsed_line.txt > $(POWER_REPORT_FAULT)/unparsed/power.txt
+	sed -f tests/cases/power_no_clock.sed $(POWER_DIR)/workload/power.txt > $(POWER_REPORT_FAULT)/no_clock/power.txt
+	for case in unparsed no_clock; do \
+		$(call expect_failure,$(POWER_REPORT) -report $(POWER_REPORT_FAULT)/$$case.rpt -rst $(POWER_REPORT_FAULT)/$$case.rst \
+			full workload $(POWER_REPORT_FAULT)/$$case partial partial $(POWER_DIR)/partial idle idle $(POWER_DIR)/idle \
+			> $(POWER_REPORT_FAULT)/$$case.log,the power report); done
+	grep '^FAIL  .*unparsed/power.txt:[0-9]*: line not understood' $(POWER_REPORT_FAULT)/unparsed.log
+	grep '^FAIL  .*no_clock/power.txt has no clock_mw' $(POWER_REPORT_FAULT)/no_clock.log
+	@echo "power report faults: both bad results failed as expected"
