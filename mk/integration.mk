@@ -27,13 +27,13 @@ integration-tables: $(CLOCK_ARRIVALS) $(INTEGRATION_DEF) $(SCAN_STITCH_LOG) scri
 	$(INTEGRATION_TABLES) --def $(INTEGRATION_DEF) --scan-log $(SCAN_STITCH_LOG) \
 		$(foreach file,$(CLOCK_ARRIVALS),--clock $(file)) --out doc/generated
 
-# Three bad inputs: a DEF with a pin line that is not DEF, a DEF without its BLOCKAGES section, and clock
-# arrivals with a line that is not a figure.
+# Four bad inputs: a DEF with a pin line that is not DEF, a DEF without its BLOCKAGES section, clock arrivals
+# with a line that is not a figure, and a SPEF without the clock's net for the clock-arrival session.
 INTEGRATION_FAULT := $(INTEGRATION)/fault
 
 integration-tables-fault: $(CLOCK_ARRIVALS) $(INTEGRATION_DEF) $(SCAN_STITCH_LOG) scripts/integration/layout_tables.py \
 		tests/cases/integration_unparsed_pin.sed tests/cases/integration_no_blockages.sed \
-		tests/cases/integration_clock_line.txt
+		tests/cases/integration_clock_line.txt tests/cases/integration_spef_no_clock.awk
 	rm -rf $(INTEGRATION_FAULT) && mkdir -p $(INTEGRATION_FAULT)
 	sed -f tests/cases/integration_unparsed_pin.sed $(INTEGRATION_DEF) > $(INTEGRATION_FAULT)/unparsed_pin.def
 	sed -f tests/cases/integration_no_blockages.sed $(INTEGRATION_DEF) > $(INTEGRATION_FAULT)/no_blockages.def
@@ -50,4 +50,10 @@ integration-tables-fault: $(CLOCK_ARRIVALS) $(INTEGRATION_DEF) $(SCAN_STITCH_LOG
 		--clock $(INTEGRATION_FAULT)/clock_line.txt --clock $(INTEGRATION)/clock_fast.txt \
 		--out $(INTEGRATION_FAULT)/clock_line > $(INTEGRATION_FAULT)/clock_line.log,the layout tables)
 	grep '^FAIL  .*clock_line.txt:[0-9]*: line not understood' $(INTEGRATION_FAULT)/clock_line.log
-	@echo "layout table faults: all three bad inputs failed as expected"
+	awk -f tests/cases/integration_spef_no_clock.awk $(INTEGRATION_SPEF) > $(INTEGRATION_FAULT)/no_clock.spef
+	$(call expect_failure,FLOW_BUILD=$(FLOW) CLOCK_CORNER=slow CLOCK_DEF=$(INTEGRATION_DEF) \
+		CLOCK_SPEF=$(INTEGRATION_FAULT)/no_clock.spef CLOCK_RESULT=$(INTEGRATION_FAULT)/no_clock.txt \
+		openroad -no_init -no_splash -exit scripts/integration/clock_arrival.tcl > $(INTEGRATION_FAULT)/no_clock.log 2>&1,\
+		the clock arrivals)
+	grep '^ERROR 1 driven nets have no parasitics .*, first clk' $(INTEGRATION_FAULT)/no_clock.log
+	@echo "layout table faults: all four bad inputs failed as expected"

@@ -28,6 +28,38 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $layout_spef
 
+# PARASITICS
+# A SPEF that lacks nets still reads, and the arrivals would then rest on pin loads alone. Only drivers
+# without a load, such as the response banks' unused output bits, may stay unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "ERROR the annotation report was not understood"
+    exit 1
+}
+set missing {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set driver_pins 1
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+        set driver_pins 0
+    } else {
+        puts "ERROR unannotated driver $name not found"
+        exit 1
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $driver_pins} { lappend missing $name }
+}
+if {[llength $missing]} {
+    puts "ERROR [llength $missing] driven nets have no parasitics in $layout_spef, first [lindex $missing 0]"
+    exit 1
+}
+
 # ARRIVAL AT A CLOCK PIN
 # The midpoint of the early and the late arrival, which takes out the 5% derates as the port budgets' mean
 # arrival does.
