@@ -2,15 +2,16 @@
 Integration notes
 =================
 
-Telluride-JD is delivered as one hard block, ``telluride_jd``, with one clock, one reset and three AXI4-Stream ports. These notes give what the chip needs around it. The ports, beat formats and stream rules are in the interface specification.
+Telluride-JD is delivered as one hard block, ``telluride_jd``, with one clock, one reset and three AXI4-Stream ports. These notes give what the chip needs around it. The ports, beat formats and stream rules are in the interface specification, and the floorplan and clocking in the specification.
 
-Clock and reset
-===============
+Every table below that holds a figure of the layout is written from the routed database by ``make integration-tables`` or ``make power-report`` and included here. Each names its run and the first 12 digits of the SHA-256 of the DEF or netlist it was read from, so a table that does not belong to the delivered layout can be seen at once.
 
-- ``clk`` enters on the north edge next to the keep-out, where the chip's PLL sits. It runs at 115 MHz (8.695 ns) in functional mode and at 25 MHz in scan shift. The block's own clock tree starts at the pin.
-- Every stream is synchronous to ``clk``. The budgets below count from the mean clock arrival at the block's port registers, so the chip must balance its own launch and capture flops to that arrival.
-- ``rst_n`` is asynchronous to ``clk``, and both its fall and its rise pass a two-flop synchroniser inside the block, so the block's ports change only at clock edges, also when it is reset alone while its neighbours run. The clock must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least two periods. Its path from the pin is bounded to one period. In ``test_mode`` the flops take the reset straight from the pin.
-- The front end and the channel estimator must number the slots alike, modulo 16, in bits 31..28 of the first sample beat and in bits 17..14 of configuration word 0. The block pairs the two streams by these numbers and discards the older slot on a mismatch, so a stream that loses a slot, or a reset of the block alone, costs one slot and not the pairing.
+Pins
+====
+
+The sample stream enters on the west edge and the response and configuration stream on the south edge, between the two response banks. The soft decisions leave on the east edge below the keep-out. The clock, the reset, the test controls and the scan chains are on the north edge, just west of the keep-out and so next to the PLL.
+
+.. include:: generated/pins.rst
 
 Port budgets
 ============
@@ -34,21 +35,114 @@ Port budgets
      - north
      - 12 ns each side in scan shift
 
-Inputs are driven by an sg13g2_buf_4 and outputs load 20 fF in the block's constraints. Every input but ``m_soft_tready`` is registered at its pin and every output leaves a register. ``m_soft_tready`` decides whether the output register loads the next beat in the same cycle, as the AXI4-Stream handshake requires, so it has a short path to that register's enable inside the 3.9 ns budget.
+The budgets count from the mean clock arrival at the block's registers (see Clock). Inputs are driven by an sg13g2_buf_4 and outputs load 20 fF in the block's constraints. Every input but ``m_soft_tready`` is registered at its pin and every output leaves a register. ``m_soft_tready`` decides in the same cycle whether the output register loads the next beat, as the AXI4-Stream handshake requires, so it has a short path to that register's enable inside its 3.9 ns budget.
+
+Clock
+=====
+
+The block's clock tree starts at the ``clk`` pin. Its insertion delay is the arrival of the clock at the registers' clock pins, counted from the pin.
+
+.. include:: generated/clock.rst
+
+- The arrivals lie midway between the early and the late arrival of the 5% derates, with the parasitics extracted from the routed layout.
+- The port budgets count from the mean over the registers. The chip must therefore clock its own launch and capture registers of the three streams at the arrival of the ``clk`` pin plus that mean, at each corner.
+- The port skew is the spread of the stream registers around the mean, and the block's budgets already hold it. Only the chip's own skew between the ``clk`` pin and its stream registers comes on top.
+- The SRAMs are clocked through clock gates of their own and sit on no port path, so their arrivals matter only inside the block.
+
+Reset
+=====
+
+``rst_n`` is asynchronous to ``clk``. Inside the block it passes three flops: two synchroniser stages and a third that drives the internal reset. The second stage also clears the port registers, so the ports change only at clock edges. The edges at which each port falls and reopens are given in the interface specification (section Reset).
+
+- The chip's reset needs no timing against ``clk`` and may fall and rise at any time. The block bounds its own path from the pin to the first synchroniser stage to one clock period (8.695 ns).
+- The clock must run while ``rst_n`` is low, and ``rst_n`` must stay low for the two clock periods that the interface specification asks as a minimum.
+- ``test_mode`` bypasses the synchroniser. Every flop then takes ``rst_n`` straight at its asynchronous clear, so in test mode the reset acts at once and is the tester's to drive. Its paths from the pin are bounded to one shift period (40 ns).
+- ``test_mode`` must be held low in functional operation. It should change only while ``rst_n`` has been low for at least three clock edges, when both inputs of the bypass are low, to avoid a pulse on the internal reset.
+- The block can be reset alone while its neighbours run. The front end and the channel estimator must then number the slots alike (interface specification, section Pairing and hand-over), so that the reset costs one slot and not the pairing.
+
+Power grid
+==========
+
+The block's supply pins are TopMetal1 stripes across the core. The chip's grid must strap to every stripe of both nets from TopMetal2, which the block leaves free.
+
+.. include:: generated/supply.rst
+
+The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.053% (0.64 mV) in run r09. That leaves 2.947% of the nominal 1.20 V (35.4 mV) to the chip, from its supply to the block's stripes, on each rail. The block's drop was not measured again on the layout of run r14.
+
+Power
+=====
+
+Power is measured on the final netlist with its extracted parasitics, from the testbench's activity in each load's window (the windows are defined in the specification, section Power).
+
+.. include:: generated/power.rst
+
+- The clock tree is the clock group of the timing tool's power report: the clock buffers, inverters and clock gates, with the switching power of the nets they drive. That includes the load of every register and SRAM clock pin. The registers' own clock power is counted in their standard cells, and the SRAMs' in the SRAMs.
+- Standard cells include the clock tree, and the total is the standard cells and the SRAMs.
+- Glitch power is not counted, because the simulation has no cell delays. No figure is given at the slow or fast corner.
+- ``make power-report`` writes the same figures into the hand-off as ``build/power/handoff_power.rpt``, with the SHA-256 of the netlist and the SPEF that were measured.
+
+Keep-out
+========
+
+The north-east corner is kept for the chip's PLL, which can use every metal layer there.
+
+.. include:: generated/keepout.rst
 
 Test
 ====
 
-- Full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``, of sg13g2_sdfrbpq_1 flops, stitched by placement. ``scan_en`` and ``test_mode`` are held high in shift and low in functional operation.
-- The clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``, so every flop shifts with the gates open.
-- The SRAMs' BIST ports are tied off inside the block. The memories are not reachable by the chip's memory BIST.
+The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz.
 
-Physical
-========
+.. include:: generated/scan.rst
 
-- The north-east corner, a quarter of the width by a third of the height, is kept out for the PLL: no cells, SRAMs, wires or grid of the block lie there.
-- Signals use Metal2 to Metal5. The block's supply pins are TopMetal1 stripes. TopMetal2 is free for the chip's grid and routing over the block.
-- The static IR-drop limit of 3% per rail is the block's own. The chip's grid drop adds to it, so the chip must keep its own share within the chip-level limit.
+- ``scan_en`` and ``test_mode`` are held high during shift. ``test_mode`` stays high through capture, so that the tester controls the asynchronous clears through ``rst_n``, and ``scan_en`` is low in capture. Both are held low in functional operation.
+- The chains were stitched by placement, so their order is read from the delivered netlist. No separate scan description is delivered. ``make check-scan`` traces each chain and its polarity from the netlist and shifts through all eight.
+
+The seven SRAMs have no test access. Their wrappers tie every BIST input of the macros low (the BIST enable, clock, read and write enables, address, data and mask), so the chip's memory BIST can't reach them, and scan sees them as black boxes. This costs the following:
+
+- None of the 212,992 bits of the seven macros, nor their decoders and sense amplifiers, gets a structural test in production.
+- The logic that only drives the macro inputs (addresses, write data, masks and enables) is not observed by the chains.
+- A faulty SRAM shows only as wrong soft decisions. The only screen left is a functional test: a known slot sent through the streams and compared with the reference model's soft decisions. The streams connect to other blocks of the chip, so such a test needs the chip's own test access to them.
+- One eight-user slot writes and reads words 0 to 471 of each sample buffer, 0 to 495 of each response bank and every word of the work memory, with the data of that slot. It finds cells stuck in those words, but not the coupling and address faults that a march test finds. Words 472 to 511 of the sample buffers and 496 to 511 of the response banks are never used, so their faults do not matter.
+
+Known weaknesses
+================
+
+The block is not signed off while the random power-up probes fail (first row). The other rows are known and accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - figure
+     - run
+   * - Probes from random power-up states fail. The one seed traced so far is an artifact of two-state simulation, and the others are not traced yet.
+     - RTL 3 of 150 edge runs, final netlist 1 of 11
+     - r11
+   * - Little timing margin. The worst setup path copies from the sample buffers on the west edge to the work memory in the south-east in one cycle.
+     - setup +0.014 ns (slow corner), hold +0.048 ns (fast corner)
+     - r09
+   * - ``m_soft_tready`` is not registered at its pin (see Port budgets).
+     - inside its 3.9 ns input budget
+     - r09
+   * - The equivalence of the routed netlist with the RTL rests on random cycles for some compare points in the lanes' multipliers.
+     - 429 of 16,058 points on 20,000 random cycles
+     - r05, r07
+   * - SRAM power comes from the kit's typical model, and glitch power is not counted.
+     - the SRAM column of the Power table is an estimate
+     - r14
+   * - The output stream carries no slot number. After a slot is discarded for a mismatch, the decoder can tell the slots apart only by their order.
+     - one slot lost for each mismatch
+     - r09
+   * - The cell count is over the plan, mostly in the binary16 datapath of the factor unit. The outline was fixed at RTL freeze and holds it.
+     - 41,382 cells synthesized against 31,000 planned
+     - r09
+   * - Coverage leaves the binary16 zero-times-infinity case unreached, and two factor-unit branches that no user count reaches.
+     - lines 99.3%, branches 96.1%
+     - r09
+   * - Mutants of the testbench survive, with an argument from reading the RTL but no proof that they change nothing at the ports.
+     - 29 of 30 and 15 of 20 caught
+     - r11
 
 Hand-off views
 ==============
