@@ -103,3 +103,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r14
+     - integration figures and hand-off power on the routed layout of the frozen design, from scripts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

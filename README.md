@@ -35,6 +35,8 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | `make signoff` | the whole flow, the whole sign-off and the project's own checks (scan shift, four-state reset, electromigration, hand-off views, power ratios, gated flops, clock figures, power-up states) |
 | `make` | the whole flow from synthesis to the routed database, GDS, abstract LEF and Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty, netlist, SPEF, both mode SDCs) after `make check-views`, in `build/handoff/` |
+| `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
+| `make integration-tables` | the pin, supply, keep-out, scan and clock tables of the integration notes, written from the routed layout into `doc/generated/` |
 | `make sim`, `make sim-four-state` | the twelve testbench runs in the two-state and the four-state simulator |
 | `signoff run signoff/telluride_jd.toml` | the whole sign-off on the last layout, about an hour |
 
