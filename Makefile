@@ -243,6 +243,7 @@ signoff: layout
 	$(MAKE) model-test factor-bench
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
+	$(MAKE) integration-tables-fault
 	$(MAKE) power-up-states
 
 ci:

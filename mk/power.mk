@@ -16,7 +16,7 @@ POWER_OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: power power-fault gated-flops gated-flops-fault clock-report power-checks power-up-states
 
-power-checks: power power-fault gated-flops gated-flops-fault clock-report
+power-checks: power power-fault power-report-fault gated-flops gated-flops-fault clock-report
 
 # CELL MODELS
 # Cells simulate from their Liberty functions. The clock gate has only a state table there, which the Liberty
