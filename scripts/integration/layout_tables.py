@@ -215,14 +215,14 @@ def supply_text(design, keepout):
 
     table = [[row["net"], SUPPLY_LAYER, um(row["width"]), um(row["pitch"]), um(row["first"]), row["count"],
               f"{um(row['bottom'])} to {um(row['top'])}"] for row in rows]
-    lines = simple_table(["net", "layer", "width (um)", "pitch (um)", "first centre x (um)", "stripes", "y (um)"],
-                         table)
+    lines = simple_table(["net", "layer", "width (um)", "pitch (um)", "offset (um)", "stripes", "y (um)"], table)
     vdd, vss = rows
     offset = (vss["first"] - vdd["first"]) % vdd["pitch"]
     if vss["pitch"] == vdd["pitch"] and abs(2 * offset - vdd["pitch"]) < 0.01:
         text = [f"The stripes run north to south, VDD and VSS alternating {um(offset)} um apart."]
     else:
         text = [f"The stripes run north to south, and every VSS stripe lies {um(offset)} um east of a VDD stripe."]
+    text.append("The offset is the first stripe's centre from the die's west edge.")
     under = [shape for row in rows for shape in row["under"]]
     if under:
         text.append(f"In the keep-out's columns (x from {um(keepout[0])} um) the {len(vdd['under'])} VDD and "
