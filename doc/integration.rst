@@ -96,14 +96,15 @@ The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``,
 .. include:: generated/scan.rst
 
 - ``scan_en`` and ``test_mode`` are held high during shift. ``test_mode`` stays high through capture, so that the tester controls the asynchronous clears through ``rst_n``, and ``scan_en`` is low in capture. Both are held low in functional operation.
+- The reset paths of test mode, from the pin straight to every flop, are timed for one shift period (40 ns) only, so a capture at the functional clock must hold ``rst_n`` steady.
 - The chains were stitched by placement, so their order is read from the delivered netlist. No separate scan description is delivered. ``make check-scan`` traces each chain and its polarity from the netlist and shifts through all eight.
 
-The seven SRAMs have no test access. Their wrappers tie every BIST input of the macros low (the BIST enable, clock, read and write enables, address, data and mask), so the chip's memory BIST can't reach them, and scan sees them as black boxes. This costs the following:
+The seven SRAMs have no test access. Their wrappers tie every BIST input of the macros low (the BIST enable and clock, the memory, read and write enables, the address, data and mask), so the chip's memory BIST can't reach them, and scan sees them as black boxes. This costs the following:
 
 - None of the 212,992 bits of the seven macros, nor their decoders and sense amplifiers, gets a structural test in production.
 - The logic that only drives the macro inputs (addresses, write data, masks and enables) is not observed by the chains.
 - A faulty SRAM shows only as wrong soft decisions. The only screen left is a functional test: a known slot sent through the streams and compared with the reference model's soft decisions. The streams connect to other blocks of the chip, so such a test needs the chip's own test access to them.
-- One eight-user slot writes and reads words 0 to 471 of each sample buffer, 0 to 495 of each response bank and every word of the work memory, with the data of that slot. It finds cells stuck in those words, but not the coupling and address faults that a march test finds. Words 472 to 511 of the sample buffers and 496 to 511 of the response banks are never used, so their faults do not matter.
+- One eight-user slot writes and reads words 0 to 471 of each sample buffer, 0 to 495 of each response bank and every word of the work memory, with the data of that slot. It finds only the stuck bits that this data happens to exercise, and none of the coupling and address faults that a march test finds. Words 472 to 511 of the sample buffers and 496 to 511 of the response banks are never used, so their faults do not matter.
 
 Known weaknesses
 ================
