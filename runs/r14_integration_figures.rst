@@ -56,7 +56,7 @@ A session for each corner reads the routed DEF and its SPEF and takes the clock 
      - 0.056 ns
      - 0.029 ns
 
-The sign-off's own figures of r09 (clock latency 1.772 ns, port skew 0.081 ns) are counted differently and were not compared. The DEF gave 119 signal pins on the edges the floorplan asks for, 28 VDD and 28 VSS stripes on TopMetal1 at a 75.6 um pitch, and the keep-out at 25.0% of the die width and 33.3% of its height. The scan stitch log gave chains of 594 and 595 flops.
+The clock report of the power checks gives 1.374 to 1.903 ns at the slow corner on the same layout, because it takes the early arrival of the derates for its minimum, the late one for its maximum, and counts the SRAM clock pins too. The sign-off's own figures of r09 (clock latency 1.772 ns, port skew 0.081 ns) are counted differently again and were not compared. ``make power-checks`` passed on this layout, with 98.4% of flops behind clock gates. The DEF gave 119 signal pins on the edges the floorplan asks for, 28 VDD and 28 VSS stripes on TopMetal1 at a 75.6 um pitch, and the keep-out at 25.0% of the die width and 33.3% of its height. The scan stitch log gave chains of 594 and 595 flops.
 
 Bad inputs
 ==========
