@@ -51,7 +51,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `tb/` | the top-level testbench and the factor unit's bench |
 | `constraints/` | the SDC of each mode |
 | `flow/` | the layout stages, from floorplan to GDS |
-| `scripts/` | the floorplan check and the table generator |
+| `scripts/` | the floorplan check, the own checks, the power scripts, the reciprocal-root table generator and the generators of the integration tables |
 | `tools/` | everything that names the tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
