@@ -44,6 +44,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 include tools/tools.mk
 include mk/checks.mk
 -include mk/power.mk
+include mk/integration.mk
 
 .PHONY: all synth floorplan place cts groute route eco final gds layout views handoff check-floorplan check-floorplan-fault \
 	equivalence early picture signoff ci clean-flow FORCE
@@ -253,7 +254,7 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
 # HAND-OFF
 # Every view, checked, with the power report at idle, partial and full load, in one folder with its sums.
 HANDOFF := build/handoff
-HANDOFF_POWER := $(FLOW)/power/handoff_power.rpt
+HANDOFF_POWER := $(HANDOFF_POWER_REPORT)
 
 handoff: $(HANDOFF_POWER) check-views check-sdc $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CORNER_SPEFS)
 	rm -rf $(HANDOFF)
@@ -308,6 +309,7 @@ signoff: layout
 	$(MAKE) model-test factor-bench
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
+	$(MAKE) integration-tables-fault
 	$(MAKE) power-up-states
 
 ci:
