@@ -51,7 +51,7 @@ integration-tables-fault: $(CLOCK_ARRIVALS) $(INTEGRATION_DEF) $(SCAN_STITCH_LOG
 		--clock $(INTEGRATION_FAULT)/clock_line.txt --clock $(INTEGRATION)/clock_fast.txt \
 		--out $(INTEGRATION_FAULT)/clock_line > $(INTEGRATION_FAULT)/clock_line.log,the layout tables)
 	grep '^FAIL  .*clock_line.txt:[0-9]*: line not understood' $(INTEGRATION_FAULT)/clock_line.log
-	awk -f tests/cases/integration_spef_no_clock.awk $(INTEGRATION_SPEF) > $(INTEGRATION_FAULT)/no_clock.spef
+	awk -f tests/cases/integration_spef_no_clock.awk $(INTEGRATION_SPEF_slow) > $(INTEGRATION_FAULT)/no_clock.spef
 	$(call expect_failure,FLOW_BUILD=$(FLOW) CLOCK_CORNER=slow CLOCK_DEF=$(INTEGRATION_DEF) \
 		CLOCK_SPEF=$(INTEGRATION_FAULT)/no_clock.spef CLOCK_RESULT=$(INTEGRATION_FAULT)/no_clock.txt \
 		openroad -no_init -no_splash -exit scripts/integration/clock_arrival.tcl > $(INTEGRATION_FAULT)/no_clock.log 2>&1,\
