@@ -179,7 +179,7 @@ $(FLOW)/9_route.odb: $(STAMPS)/route.sum
 
 # EXTRACTION
 # The routed layouts are extracted in OpenROAD, whose extraction the sign-off uses too. The router's own
-# extraction read logic paths up to 0.11 ns slower than the sign-off did (run r14).
+# extraction read logic paths up to 0.11 ns slower than the sign-off did (run r15).
 $(FLOW)/%.spef $(FLOW)/%_max.spef $(FLOW)/%_min.spef &: $(STAMPS)/extract_%.sum
 	SECONDS=0; EXTRACT_DEF=$(FLOW)/$*.def EXTRACT_STEM=$(FLOW)/$* openroad -no_init -exit flow/extract.tcl \
 		> $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }; \

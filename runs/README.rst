@@ -111,3 +111,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r15
+     - slew limit and ECO stage on the RTL of r09, slack and electrical only
+     - +0.398
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0
+     - 706,068
