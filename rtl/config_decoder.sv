@@ -13,6 +13,7 @@ module config_decoder (
   output logic [3:0]  active_users,
   output logic        active_enable,
   output logic [4:0]  active_scale,
+  output logic [3:0]  active_number,
   output logic [23:0] active_rank_user,
   output logic [31:0] active_rank_code
 );
@@ -120,12 +121,14 @@ module config_decoder (
       active_users <= 4'd0;
       active_enable <= 1'b0;
       active_scale <= 5'd0;
+      active_number <= 4'd0;
       active_rank_user <= 24'd0;
       active_rank_code <= 32'd0;
     end else begin
       active_users <= received_users;
       active_enable <= received_enable;
       active_scale <= received_scale;
+      active_number <= received_number;
       active_rank_user <= rank_user;
       active_rank_code <= rank_code;
     end

@@ -8,6 +8,7 @@ module output_unit (
   input  logic        half,
   input  logic [6:0]  shift,
   input  logic [3:0]  users,
+  input  logic [3:0]  number,
   input  logic [23:0] rank_user,
   input  logic [31:0] rank_code,
   input  logic [7:0]  rank_failed,
@@ -19,7 +20,7 @@ module output_unit (
   output logic        m_soft_tvalid,
   input  logic        m_soft_tready,
   output logic        m_soft_tlast,
-  output logic [7:0]  m_soft_tuser
+  output logic [11:0] m_soft_tuser
 );
 
   localparam int DEPTH = 8;              // beats in the output buffer
@@ -38,6 +39,7 @@ module output_unit (
   logic        job_half;
   logic [7:0]  job_offset;               // q - 13, so that E + offset is the left shift of M
   logic [3:0]  job_users;
+  logic [3:0]  job_number;
   logic [23:0] job_rank_user;
   logic [31:0] job_rank_code;
   logic [7:0]  job_rank_failed;
@@ -93,11 +95,11 @@ module output_unit (
   logic        write_enable;
   logic [15:0] write_data;
   logic        write_last;
-  logic [7:0]  write_user;
+  logic [11:0] write_user;
   logic        slice_end;
 
   // Output buffer
-  logic [DEPTH-1:0][24:0] buffer;
+  logic [DEPTH-1:0][28:0] buffer;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  count;
@@ -144,6 +146,7 @@ module output_unit (
       job_half <= 1'b0;
       job_offset <= 8'd0;
       job_users <= 4'd0;
+      job_number <= 4'd0;
       job_rank_user <= 24'd0;
       job_rank_code <= 32'd0;
       job_rank_failed <= 8'd0;
@@ -151,6 +154,7 @@ module output_unit (
       job_half <= half;
       job_offset <= {shift[6], shift} - 8'd13;
       job_users <= users;
+      job_number <= number;
       job_rank_user <= rank_user;
       job_rank_code <= rank_code;
       job_rank_failed <= rank_failed;
@@ -410,7 +414,7 @@ module output_unit (
     end
   end
 
-  assign write_user = {job_rank_code[4 * write_rank +: 4], job_half, job_rank_user[3 * write_rank +: 3]};
+  assign write_user = {job_number, job_rank_code[4 * write_rank +: 4], job_half, job_rank_user[3 * write_rank +: 3]};
 
   // One gate per entry, decoded from the write pointer
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -421,7 +425,7 @@ module output_unit (
       .gated_clk   (entry_clk[e])
     );
 
-    logic [24:0] entry;
+    logic [28:0] entry;
 
     always_ff @(posedge entry_clk[e]) begin
       if (write_enable && write_pointer == 3'(e)) begin
@@ -456,12 +460,12 @@ module output_unit (
     if (!rst_n) begin
       m_soft_tvalid <= 1'b0;
       m_soft_tlast <= 1'b0;
-      m_soft_tuser <= 8'd0;
+      m_soft_tuser <= 12'd0;
       m_soft_tdata <= 16'd0;
     end else if (!port_clear_n) begin
       m_soft_tvalid <= 1'b0;
       m_soft_tlast <= 1'b0;
-      m_soft_tuser <= 8'd0;
+      m_soft_tuser <= 12'd0;
       m_soft_tdata <= 16'd0;
     end else begin
       if (load) begin

@@ -21,7 +21,7 @@ module telluride_jd #(
   output logic        m_soft_tvalid,
   input  logic        m_soft_tready,
   output logic        m_soft_tlast,
-  output logic [7:0]  m_soft_tuser,
+  output logic [11:0] m_soft_tuser,
 
   input  logic        scan_en,
   input  logic        test_mode,
@@ -99,6 +99,7 @@ module telluride_jd #(
   logic [3:0]  active_users;
   logic        active_enable;
   logic [4:0]  active_scale;
+  logic [3:0]  active_number;
   logic [23:0] active_rank_user;
   logic [31:0] active_rank_code;
 
@@ -140,6 +141,7 @@ module telluride_jd #(
     .active_users     (active_users),
     .active_enable    (active_enable),
     .active_scale     (active_scale),
+    .active_number    (active_number),
     .active_rank_user (active_rank_user),
     .active_rank_code (active_rank_code)
   );
@@ -360,6 +362,7 @@ module telluride_jd #(
     .half           (output_half),
     .shift          (output_shift),
     .users          (active_users),
+    .number         (active_number),
     .rank_user      (active_rank_user),
     .rank_code      (active_rank_code),
     .rank_failed    (rank_failed),
