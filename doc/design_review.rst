@@ -103,3 +103,23 @@ A second reading of the plan against the requirements, after the layout was sign
      - serious
      - A failed pivot in any bin marks the rank failed for the slot, and every soft decision of that rank is 0 in both halves, in the RTL and in the model (specification, Cholesky factor and Inverse transform and soft quantizer).
      - ``pivot`` (one user alone, and beside a normal user), the model's self-test
+
+Review after the RTL freeze
+===========================
+
+A reading of the slot numbering after the RTL freeze found one more case, whose fix changes the soft-decision port and the output unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - After a discard the decoder places slots by order only. Slot N's samples are cut short by a reset of the detector alone, N's response packet is discarded as the older, and N + 1 is the next slot on the output. The soft-decision stream carried no slot number, so a decoder that counts slots takes N + 1's soft decisions for N's, and every slot after them is one off as well.
+     - serious
+     - ``m_soft_tuser`` widens to 12 bits and carries the slot's number in bits 11..8 on every beat of both halves. The decoder detects a discarded or disabled slot as a gap in the numbers of consecutive output slots (interface, Soft-decision stream).
+     - ``reset`` and ``malformed``, which discard slots, and the model's self-test

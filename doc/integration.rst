@@ -10,7 +10,7 @@ Clock and reset
 - ``clk`` enters on the north edge next to the keep-out, where the chip's PLL sits. It runs at 115 MHz (8.695 ns) in functional mode and at 25 MHz in scan shift. The block's own clock tree starts at the pin.
 - Every stream is synchronous to ``clk``. The budgets below count from the mean clock arrival at the block's port registers, so the chip must balance its own launch and capture flops to that arrival.
 - ``rst_n`` is asynchronous to ``clk``, and both its fall and its rise pass a two-flop synchroniser inside the block, so the block's ports change only at clock edges, also when it is reset alone while its neighbours run. The clock must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least two periods. Its path from the pin is bounded to one period. In ``test_mode`` the flops take the reset straight from the pin.
-- The front end and the channel estimator must number the slots alike, modulo 16, in bits 31..28 of the first sample beat and in bits 17..14 of configuration word 0. The block pairs the two streams by these numbers and discards the older slot on a mismatch, so a stream that loses a slot, or a reset of the block alone, costs one slot and not the pairing.
+- The front end and the channel estimator must number the slots alike, modulo 16, in bits 31..28 of the first sample beat and in bits 17..14 of configuration word 0. The block pairs the two streams by these numbers and discards the older slot on a mismatch, so a stream that loses a slot, or a reset of the block alone, costs one slot and not the pairing. Every soft-decision beat carries its slot's number in TUSER bits 11..8, and the decoder must place slots by that number rather than by their order, since a discarded or disabled slot leaves a gap in the numbers.
 
 Port budgets
 ============

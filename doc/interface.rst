@@ -68,8 +68,8 @@ Ports
      - last beat of each half-slot
    * - ``m_soft_tuser``
      - out
-     - 8
-     - user index in 2..0, half in 3, the user's code in 7..4
+     - 12
+     - user index in 2..0, half in 3, the user's code in 7..4, slot number in 11..8
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -113,7 +113,7 @@ Configuration words
      - 0 or 1
    * - 0
      - 17..14
-     - slot number
+     - slot number, carried to the output's TUSER
      - 0 to 15
    * - 0
      - 31..18
@@ -131,14 +131,18 @@ A slot whose enable is 0 is sent in full on both streams, its 5,632 sample beats
 Soft-decision stream
 ====================
 
-For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream carries symbols n = 0 .. 21 of that rank, one beat each, so a half has 22 K beats. TUSER gives the rank's user index, the half and the user's code. TLAST is high on the last beat of each half. The values are the soft decisions of the specification, section Inverse transform and soft quantizer. A user whose pivot failed keeps its beats, with TUSER and TLAST as usual and TDATA 0. TVALID is held, with the beat unchanged, until TREADY is high.
+For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream carries symbols n = 0 .. 21 of that rank, one beat each, so a half has 22 K beats. TUSER gives the rank's user index, the half, the user's code and the slot number. TLAST is high on the last beat of each half. The values are the soft decisions of the specification, section Inverse transform and soft quantizer. A user whose pivot failed keeps its beats, with TUSER and TLAST as usual and TDATA 0. TVALID is held, with the beat unchanged, until TREADY is high.
+
+The slot number in TUSER bits 11..8 is the number of the slot that the beat belongs to, that is bits 17..14 of the slot's configuration word 0, which equal bits 31..28 of its first sample beat because slots pair only on equal numbers. It is the same on every beat of both halves of the slot, the beats of a user whose pivot failed included.
+
+A discarded or a disabled slot gives no output beat. The decoder detects it as a gap in the slot numbers of consecutive output slots: when an output slot's number is n and the output slot before it had number p, then (n - p - 1) modulo 16 slots between them were discarded or disabled. The count is exact while fewer than 16 slots in a row are lost.
 
 Pairing and hand-over
 =====================
 
 Each ingress collects one slot at a time, and either may complete first. The front end and the channel estimator number each slot modulo 16, in the first sample beat and in configuration word 0. A complete sample slot and a complete response slot are paired when their numbers are equal. Processing starts when both are complete, their numbers are equal and the output unit has read the previous slot's last result from the work memory, and the slot's beats follow the previous slot's beats on the output.
 
-The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, and its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
+The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, so it shows on the output as a gap in the slot numbers (see Soft-decision stream). Its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,7 @@ Parameters
 Users and ranks
 ---------------
 
-The configuration names the active users by an 8-bit mask. Active users are numbered by rank in increasing user index: rank 0 is the lowest active user index. Everything inside the block works on ranks 0 to K-1, and only the K active users are correlated, factored and solved, as a K x K problem. The soft-decision stream names each beat by its user index.
+The configuration names the active users by an 8-bit mask. Active users are numbered by rank in increasing user index: rank 0 is the lowest active user index. Everything inside the block works on ranks 0 to K-1, and only the K active users are correlated, factored and solved, as a K x K problem. The soft-decision stream names each beat by its user index and by its slot's number.
 
 Algorithm
 =========

@@ -65,4 +65,3 @@ The design is flat, so flat timing across a hierarchy does not apply.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
 - The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget procedures.
 - Two probes from random power-up states fail: the RTL in 3 of 150 edge runs (`make sim-power-up`: seed 77 sends output beats after the reset with no slot pending, seed 124 hangs, seed 143 reopens the sample port early) and the final netlist in 1 of 11 (`make power-up-states`, seed 7, as the synthesized netlist). Seed 77 was traced: its random start set the internal reset to 0 from time zero, so the asynchronous clears never saw a falling edge, and the sequencer's `post_state` (an unused code) and `output_start` stayed set through twelve cycles of reset behind their closed clock gate. A clear in silicon acts on the level, so this is the simulation's, not the design's. The other seeds are not traced yet, and the RTL of r08 fails the same probe at least as often. The power figures come from seed 1.
-- The output stream carries no slot number, so after a slot is discarded for a mismatch the decoder can tell the slots apart only by their order.
