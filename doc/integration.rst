@@ -59,6 +59,7 @@ Reset
 - ``test_mode`` bypasses the synchroniser. Every flop then takes ``rst_n`` straight at its asynchronous clear, so in test mode the reset acts at once and is the tester's to drive. Its paths from the pin are bounded to one shift period (40 ns).
 - ``test_mode`` must be held low in functional operation. It should change only while ``rst_n`` has been low for at least three clock edges, when both inputs of the bypass are low, to avoid a pulse on the internal reset.
 - The block can be reset alone while its neighbours run. The front end and the channel estimator must then number the slots alike (interface specification, section Pairing and hand-over), so that the reset costs one slot and not the pairing.
+- Every soft-decision beat carries its slot's number in TUSER bits 11..8. The decoder must place slots by that number rather than by their order, since a discarded or disabled slot leaves a gap in the numbers.
 
 Power grid
 ==========
@@ -132,9 +133,6 @@ The block is not signed off while the random power-up probes fail (first row). T
    * - SRAM power comes from the kit's typical model, and glitch power is not counted.
      - the SRAM column of the Power table is an estimate
      - r14
-   * - The output stream carries no slot number. After a slot is discarded for a mismatch, the decoder can tell the slots apart only by their order.
-     - one slot lost for each mismatch
-     - r09
    * - The cell count is over the plan, mostly in the binary16 datapath of the factor unit. The outline was fixed at RTL freeze and holds it.
      - 41,382 cells synthesized against 31,000 planned
      - r09
