@@ -46,7 +46,7 @@ include mk/checks.mk
 -include mk/power.mk
 include mk/integration.mk
 
-.PHONY: all synth floorplan place cts groute route eco final gds layout views handoff check-floorplan check-floorplan-fault \
+.PHONY: timing-agreement timing-agreement-fault all synth floorplan place cts groute route eco final gds layout views handoff check-floorplan check-floorplan-fault \
 	equivalence early picture signoff ci clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place layout
@@ -304,13 +304,31 @@ early: $(FLOW)/6_place.def
 	signoff run signoff/$(TOP).toml --early $(FLOW)/6_place.def
 
 # The whole sign-off and the project's own checks of the routed layout.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run.
+SIGNOFF_OPTIONS ?=
+
 signoff: layout
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
+	$(MAKE) timing-agreement timing-agreement-fault
 	$(MAKE) model-test factor-bench
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
 	$(MAKE) integration-tables-fault
 	$(MAKE) power-up-states
+
+# The worst setup endpoints of the sign-off's slow corner beside the flow's final figure for each.
+timing-agreement: $(FLOW)/10_final.odb scripts/endpoint_table.py
+	python3 scripts/endpoint_table.py $(FLOW)/final_endpoints.rpt \
+		build/signoff/$(TOP)/timing/func/slow_1p08V_125C/sta.tsv 20 > $(FLOW)/timing_agreement.rst
+	cat $(FLOW)/timing_agreement.rst
+
+# The table must fail on a flow report with an endpoint line that it can't read.
+timing-agreement-fault: $(FLOW)/10_final.odb scripts/endpoint_table.py tests/cases/endpoint_unparsed.sed
+	sed -f tests/cases/endpoint_unparsed.sed $(FLOW)/final_endpoints.rpt > $(FLOW)/endpoints_unparsed.rpt
+	if python3 scripts/endpoint_table.py $(FLOW)/endpoints_unparsed.rpt \
+		build/signoff/$(TOP)/timing/func/slow_1p08V_125C/sta.tsv 20 > $(FLOW)/logs/endpoints_unparsed.log 2>&1; then \
+		echo "the endpoint table passed an unparsed line"; exit 1; fi
+	grep 'unparsed line' $(FLOW)/logs/endpoints_unparsed.log
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
