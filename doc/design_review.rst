@@ -107,7 +107,7 @@ A second reading of the plan against the requirements, after the layout was sign
 Review after the RTL freeze
 ===========================
 
-A reading of the slot numbering after the RTL freeze found one more case, whose fix changes the soft-decision port and the output unit.
+A reading of the slot numbering after the RTL freeze found one more case, whose fix changes the soft-decision port and the output unit. The closure of the layout found the others below.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,8 @@ A reading of the slot numbering after the RTL freeze found one more case, whose 
      - serious
      - ``m_soft_tuser`` widens to 12 bits and carries the slot's number in bits 11..8 on every beat of both halves. The decoder detects a discarded or disabled slot as a gap in the numbers of consecutive output slots (interface, Soft-decision stream).
      - ``reset`` and ``malformed``, which discard slots, and the model's self-test
+   * - 17
+     - The sign-off's setup slack at the slow corner was +0.014 ns on the copy from the west sample buffers to the south-east work memory (r09). A ``sg13g2_buf_1`` drove 250.5 fF with a 1.586 ns slew, because no slew limit below the Liberty default of 2.5 ns applied, and the flow's own timing saw the path 0.74 ns better than the sign-off, because it extracted at nominal capacitance with a tenth of the kit's via resistance and no stage repaired after routing.
+     - serious
+     - A 0.75 ns slew limit on every net (specification, Timing margins), and an ECO stage on the routed database that repairs against OpenROAD's extraction at the sign-off corners. The flow now reads the worst setup and hold slack within 1 ps of the sign-off's.
+     - r15 (setup +0.398 ns, fast hold +0.109 ns), and the whole sign-off of the final layout

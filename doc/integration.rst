@@ -183,7 +183,7 @@ The SDCs in ``constraints/`` are the source. They count every port budget from t
 - A timer without ``-reference_pin`` can count the budgets from the clock instead by adding the reference's arrival at the corner that it times to every input and output delay.
 - The files keep the block's ``set_driving_cell`` and ``set_load`` and do not set the clock propagated. The chip's own timing session does that, as the sign-off does.
 
-``make check-sdc`` times each mode at each corner in a session of its own, once with the source SDC and once with the hand-off SDC, and fails unless the worst setup and hold slack agree within 1 ps, over all paths and over the input and output paths alone. On r09 they agree within 0.91 ps at the slow corner and 0.52 ps at the fast one. The sign-off reads one corner a session and takes the register nearest the mean at that corner, so a single reference register can't match both corners exactly. The check also fails if a hand-off SDC calls anything but an SDC command.
+``make check-sdc`` times each mode at each corner in a session of its own, once with the source SDC and once with the hand-off SDC, and fails unless the worst setup and hold slack agree, over all paths and over the input and output paths alone, within the reference register's offset from the mean arrival at that corner (stretched by a tenth for the 5% derates on its clock path). The sign-off reads one corner a session and takes the register nearest the mean at that corner, so a single reference register can't match both corners exactly. Its offset and the slack difference are printed by the check for each mode and corner. The check also fails if a hand-off SDC calls anything but an SDC command.
 
 Timing models
 -------------

@@ -199,7 +199,8 @@ check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/vie
 
 # STAND-ALONE CONSTRAINTS
 # Each mode is timed at each corner in a session of its own, once with the source constraints and once with
-# the stand-alone copy, and the worst slacks must agree within 1 ps.
+# the stand-alone copy, and the worst slacks must agree within the offset of the stand-alone copy's reference
+# register from the mean arrival.
 SDC_CHECK := $(CHECKS)/sdc
 
 # $(call sdc_slack,SDC,CORNER,LOG)
@@ -208,6 +209,7 @@ sdc_slack = $(VIEW_LAYOUT) VIEW_SDC=$(1) VIEW_CORNER=$(2) $(LAYOUT) scripts/chec
 
 SDC_SLACK_LOGS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach constraints,source alone,\
                   $(SDC_CHECK)/$(mode)_$(corner)_$(constraints).log)))
+SDC_REFERENCES := $(foreach mode,$(MODES),--reference $(mode) $(FLOW)/logs/standalone_$(mode).log)
 SDC_PAIRS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
              --slack $(SDC_CHECK)/$(mode)_$(corner)_source.log $(SDC_CHECK)/$(mode)_$(corner)_alone.log))
 
@@ -218,14 +220,14 @@ check-sdc: $(STANDALONE_SDCS) $(FINAL_ODB) $(FINAL_CORNER_SPEFS) scripts/checks/
 		$(call sdc_slack,constraints/$$mode.sdc,$$corner,$(SDC_CHECK)/$${mode}_$${corner}_source.log); \
 		$(call sdc_slack,$(VIEWS)/$(TOP)_$$mode.sdc,$$corner,$(SDC_CHECK)/$${mode}_$${corner}_alone.log); \
 	done; done; echo "constraint timing $$SECONDS s"
-	python3 scripts/checks/standalone_sdc.py $(addprefix --sdc ,$(STANDALONE_SDCS)) $(SDC_PAIRS)
+	python3 scripts/checks/standalone_sdc.py $(addprefix --sdc ,$(STANDALONE_SDCS)) $(SDC_REFERENCES) $(SDC_PAIRS)
 
 # Two bad copies of the functional constraints: one that still sources the sign-off command's procedures, and
 # one whose budgets count from the clock's source instead of the reference register.
 check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_reference.sed
 	rm -rf $(SDC_CHECK)/fault && mkdir -p $(SDC_CHECK)/fault
 	sed -f tests/cases/sdc_sourced.sed $(VIEWS)/$(TOP)_func.sdc > $(SDC_CHECK)/fault/sourced.sdc
-	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/sourced.sdc \
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/sourced.sdc $(SDC_REFERENCES) \
 		--slack $(SDC_CHECK)/func_slow_source.log $(SDC_CHECK)/func_slow_alone.log \
 		> $(SDC_CHECK)/fault/sourced.log,the constraint check)
 	grep '^FAIL  sourced.sdc calls only SDC commands .*not SDC: source' $(SDC_CHECK)/fault/sourced.log
@@ -233,8 +235,8 @@ check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_re
 	for corner in $(CORNERS); do \
 		$(call sdc_slack,$(SDC_CHECK)/fault/source_reference.sdc,$$corner,$(SDC_CHECK)/fault/func_$${corner}_alone.log); \
 	done
-	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/source_reference.sdc \
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/source_reference.sdc $(SDC_REFERENCES) \
 		$(foreach corner,$(CORNERS),--slack $(SDC_CHECK)/func_$(corner)_source.log \
 		$(SDC_CHECK)/fault/func_$(corner)_alone.log) > $(SDC_CHECK)/fault/source_reference.log,the constraint check)
-	grep '^FAIL  func_slow: worst slack within 1 ps .*hold_ns' $(SDC_CHECK)/fault/source_reference.log
+	grep '^FAIL  func_slow: worst slack within the reference.s offset .*hold_ns' $(SDC_CHECK)/fault/source_reference.log
 	@echo "constraint faults: both bad copies failed as expected"

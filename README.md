@@ -65,5 +65,5 @@ The design is flat, so flat timing across a hierarchy does not apply.
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
-- One SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, and their worst slack lies within 0.91 ps of the source constraints' (r09).
+- The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, so their port slacks lie about 1 ps from the source constraints' (1.03 ps slow, 1.17 ps fast on the layout of the slot-number RTL).
 - Two probes from random power-up states fail: the RTL in 3 of 150 edge runs (`make sim-power-up`: seed 77 sends output beats after the reset with no slot pending, seed 124 hangs, seed 143 reopens the sample port early) and the final netlist in 1 of 11 (`make power-up-states`, seed 7, as the synthesized netlist). Seed 77 was traced: its random start set the internal reset to 0 from time zero, so the asynchronous clears never saw a falling edge, and the sequencer's `post_state` (an unused code) and `output_start` stayed set through twelve cycles of reset behind their closed clock gate. A clear in silicon acts on the level, so this is the simulation's, not the design's. The other seeds are not traced yet, and the RTL of r08 fails the same probe at least as often. The power figures come from seed 1.
