@@ -313,7 +313,8 @@ signoff: layout
 	$(MAKE) model-test factor-bench
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
-	$(MAKE) integration-tables-fault
+	$(MAKE) integration-tables integration-tables-fault
+	$(MAKE) handoff
 	$(MAKE) power-up-states
 
 # The worst setup endpoints of the sign-off's slow corner beside the flow's final figure for each.
