@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 TOP := telluride_jd
+# The run that the generated tables of the integration notes and the power report name
+RUN_NAME ?= r16
 FLOW := build/flow
 VIEWS := $(FLOW)/views
 

@@ -6,7 +6,7 @@ INTEGRATION_DEF ?= $(FLOW)/10_final.def
 INTEGRATION_SPEF_slow ?= $(FLOW)/10_final_max.spef
 INTEGRATION_SPEF_fast ?= $(FLOW)/10_final_min.spef
 SCAN_STITCH_LOG ?= $(FLOW)/logs/scan_stitch.log
-INTEGRATION_RUN ?= r14
+INTEGRATION_RUN ?= $(RUN_NAME)
 INTEGRATION_TABLES := python3 scripts/integration/layout_tables.py --shift-sdc constraints/shift.sdc \
                       --run $(INTEGRATION_RUN)
 CLOCK_ARRIVALS := $(INTEGRATION)/clock_slow.txt $(INTEGRATION)/clock_fast.txt

@@ -157,7 +157,7 @@ power-up-states: $(POWER_BIN)
 # Total, clock tree, standard cells and SRAMs at each load, with each load's window and testbench run, and the
 # table that the integration notes include. make handoff collects HANDOFF_POWER_REPORT.
 HANDOFF_POWER_REPORT := $(POWER_DIR)/handoff_power.rpt
-POWER_RUN ?= r14
+POWER_RUN ?= $(RUN_NAME)
 POWER_REPORT := tclsh scripts/power/power_report.tcl -plusargs "$(POWER_PLUSARGS)" -run $(POWER_RUN)
 POWER_LOADS := full workload $(POWER_DIR)/workload partial partial $(POWER_DIR)/partial idle idle $(POWER_DIR)/idle
 
