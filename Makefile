@@ -176,7 +176,7 @@ $(FLOW)/8_groute.odb: $(STAMPS)/global_route.sum
 	$(call layout_stage,global_route)
 	cat $(FLOW)/groute_summary.rpt
 
-$(FLOW)/9_route.odb: $(STAMPS)/route.sum
+$(FLOW)/9_route.odb $(FLOW)/9_route.def &: $(STAMPS)/route.sum
 	$(call layout_stage,route)
 
 # EXTRACTION

@@ -389,7 +389,7 @@ Full scan uses eight balanced chains of sg13g2_sdfrbpq_1. Clock gates are sg13g2
 Timing margins
 ==============
 
-Every net has a slew limit of 0.75 ns in both modes, so that the placer and the repairs buffer long wires rather than leave them at the Liberty default of 2.5 ns, the end of the cells' tables. At the slow corner a sg13g2_nand2_1 that drives 39 fF takes 0.29 ns with a 0.17 ns slew at its input, 0.53 ns with 0.75 ns and 0.69 ns with 1.26 ns, and a sg13g2_a21oi_1 takes 0.49, 0.70 and 0.85 ns. A net at the limit therefore costs its load about 0.25 ns, 3% of the 8.695 ns period. The slowest net of run r09 had a 1.59 ns slew and cost its load about twice that.
+Every net has a slew limit of 0.75 ns in both modes, so that the placer and the repairs buffer long wires rather than leave them at the Liberty default of 2.5 ns, the end of the cells' tables. At the slow corner a sg13g2_nand2_1 that drives 39 fF takes 0.29 ns with a 0.17 ns slew at its input, 0.53 ns with 0.75 ns and 0.69 ns with 1.26 ns, and a sg13g2_a21oi_1 takes 0.49, 0.70 and 0.85 ns. A net at the limit therefore costs its load about 0.25 ns, 3% of the 8.695 ns period. The slowest net of run r09 had a 1.59 ns slew and cost its load about twice that. The limit holds on constant nets too, which the timer gives no slew, so each constant pin (the resets of flops without reset and the SRAMs' test pins) gets a tie cell near it rather than a branch of a buffer tree from one tie cell.
 
 The last stage of the flow repairs the routed database against wires extracted the way the sign-off extracts them: OpenROAD's extraction with the kit's rules and via resistances, with the capacitance 12% up at the slow corner and 12% down at the fast one. It aims at 0.15 ns of setup slack and 0.05 ns of hold slack, and only new and resized cells move. On the layout of run r15 the flow's final timing read the worst setup and hold slack within 1 ps of the sign-off's.
 
