@@ -861,8 +861,7 @@ module factor_unit (
 
   // DIAGONAL STEP CHECK
   // Counts the cycles from a complete diagonal in total_value to its root in
-  // root_register. The counters feed only the assertions, which stay quiet
-  // while the reset is still unknown after power-up.
+  // root_register. The counters feed only the assertions.
   logic       root_loaded;
   logic [1:0] root_loaded_bin;
   logic [4:0] diagonal_age [4];
@@ -885,15 +884,31 @@ module factor_unit (
         end else if ((diagonal_age[index] != 5'd0) && (diagonal_age[index] != 5'd31)) begin
           diagonal_age[index] <= diagonal_age[index] + 5'd1;
         end
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // Quiet until the internal reset has been low at an edge, because a random
+  // power-up state can break them before the reset acts.
+`ifndef SYNTHESIS
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_done <= 1'b1;
+    if (reset_done && rst_n === 1'b1) begin
+      for (int index = 0; index < 4; index++) begin
         if (root_loaded && (root_loaded_bin == 2'(index))) begin
-          assert ((rst_n !== 1'b1) || ((diagonal_age[index] != 5'd0) && (diagonal_age[index] <= 5'd10)))
+          assert ((diagonal_age[index] != 5'd0) && (diagonal_age[index] <= 5'd10))
             else $error("diagonal step of bin %0d took %0d cycles", index, diagonal_age[index]);
         end
       end
-      assert ((rst_n !== 1'b1) || !(root_valid && root_write_valid && !write_root))
+      assert (!(root_valid && root_write_valid && !write_root))
         else $error("reciprocal root overwritten before its write");
     end
   end
+`endif
 
   // CONTROL CLOCK GATE
   // The control registers are clocked from a start until the last valid has

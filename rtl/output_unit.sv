@@ -473,7 +473,18 @@ module output_unit (
     end
   end
 
-  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // ASSERTIONS
+  // Quiet until the internal reset has been low at an edge, because a random
+  // power-up state can break them before the reset acts.
+`ifndef SYNTHESIS
+  bit reset_done = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_done <= 1'b1;
+
+  start_when_idle: assert property (@(posedge clk) disable iff (!reset_done || rst_n !== 1'b1)
     start |-> (reads_left == 9'd0) && (tag_valid == 2'd0) && (stage_valid == 2'd0) && !sums_ready && !pair_valid && !pair_second);
+`endif
 
 endmodule

@@ -81,6 +81,17 @@ module stream_skid #(
   assign beat_valid = skid_valid | pin_beat;
   assign beat_data = skid_valid ? skid_data : pin_data;
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_valid && pin_beat));
+  // ASSERTIONS
+  // Quiet until the internal reset has been low at an edge, because a random
+  // power-up state can break them before the reset acts.
+`ifndef SYNTHESIS
+  bit reset_done = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_done <= 1'b1;
+
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_done || rst_n !== 1'b1) !(skid_valid && pin_beat));
+`endif
 
 endmodule
