@@ -38,7 +38,7 @@ $(VERILATOR_BIN): $(SIM_SOURCES) tools/sim.mk
 	verilator $(VERILATOR_FLAGS) $(addprefix -v ,$(KIT_LIBRARIES)) $(KIT_MODELS) $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || (grep -m 5 '%Error' $(SIM_DIR)/verilator/build.log; exit 1)
 
-.PHONY: sim sim-one sim-four-state sim-power-up
+.PHONY: sim sim-one sim-four-state sim-power-up sim-power-up-fault
 
 sim: $(VERILATOR_BIN)
 	@failed=0; \
@@ -62,27 +62,49 @@ sim-one: $(VERILATOR_BIN)
 	@$(call check_log,$(SIM_DIR)/verilator/one.log)
 
 # RANDOM STARTS
-# The edge run from 150 random power-up states, with the assertions compiled out, since they are quiet only
-# once the internal reset is known. Every run must pass.
+# The edge run from 150 random power-up states, with the assertions on. POWER_UP_RTL sets the last synchroniser
+# flop high at time zero, so that the internal reset falls after it and the asynchronous clears act, as they do
+# on the level in silicon. Every run must pass.
 POWER_UP_BIN := $(SIM_DIR)/power_up/$(BENCH_TOP)
+POWER_UP_FAULT_BIN := $(SIM_DIR)/power_up_fault/$(BENCH_TOP)
+POWER_UP_FLAGS = $(subst $(SIM_DIR)/verilator,$(@D),$(VERILATOR_FLAGS)) --assert +define+POWER_UP_RTL
+
+# edge runs of binary $(1) from seeds $(2), with the failures as FIGURE $(3)
+define power_up_runs
+failed=0; \
+for seed in $(2); do \
+  log=$(dir $(1))seed$$seed.log; \
+  ./$(1) +verilator+rand+reset+2 +verilator+seed+$$seed +test=edge +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+  if ! grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then \
+    echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|watchdog\|%Error')"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "FIGURE $(3) $$failed"
+endef
 
 $(POWER_UP_BIN): $(SIM_SOURCES) tools/sim.mk
-	mkdir -p $(SIM_DIR)/power_up
-	verilator $(subst $(SIM_DIR)/verilator,$(SIM_DIR)/power_up,$(VERILATOR_FLAGS)) --no-assert \
-	  $(addprefix -v ,$(KIT_LIBRARIES)) $(KIT_MODELS) $(SIM_SOURCES) \
-	  > $(SIM_DIR)/power_up/build.log 2>&1 || (grep -m 5 '%Error' $(SIM_DIR)/power_up/build.log; exit 1)
+	mkdir -p $(@D)
+	verilator $(POWER_UP_FLAGS) $(addprefix -v ,$(KIT_LIBRARIES)) $(KIT_MODELS) $(SIM_SOURCES) \
+	  > $(@D)/build.log 2>&1 || (grep -m 5 '%Error' $(@D)/build.log; exit 1)
 
 sim-power-up: $(POWER_UP_BIN)
-	@failed=0; \
-	for seed in $$(seq 1 150); do \
-	  log=$(SIM_DIR)/power_up/seed$$seed.log; \
-	  ./$(POWER_UP_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed +test=edge +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if ! grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then \
-	    echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|watchdog')"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "FIGURE rtl_power_up_failures $$failed"; \
+	@$(call power_up_runs,$(POWER_UP_BIN),$$(seq 1 150),rtl_power_up_failures); \
 	test $$failed -eq 0
+
+# The probe must fail on a copy of the RTL in which the output unit's beat count has no reset.
+$(POWER_UP_FAULT_BIN): $(SIM_SOURCES) tools/sim.mk tests/cases/power_up_count_no_reset.sed
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -f tests/cases/power_up_count_no_reset.sed rtl/output_unit.sv > $(@D)/rtl/output_unit.sv
+	! cmp -s rtl/output_unit.sv $(@D)/rtl/output_unit.sv
+	verilator $(POWER_UP_FLAGS) $(addprefix -v ,$(KIT_LIBRARIES)) $(KIT_MODELS) $(BENCH_FILES) \
+	  $(addprefix $(@D)/,$(RTL_FILES)) > $(@D)/build.log 2>&1 || (grep -m 5 '%Error' $(@D)/build.log; exit 1)
+
+sim-power-up-fault: $(POWER_UP_FAULT_BIN)
+	@$(call power_up_runs,$(POWER_UP_FAULT_BIN),$$(seq 1 10),rtl_power_up_fault_failures); \
+	if [ $$failed -eq 0 ]; then echo "the probe passed with the beat count unreset"; exit 1; fi
+	grep -l 'ERROR output beat with no slot pending' $(dir $(POWER_UP_FAULT_BIN))seed*.log | head -n 1
 
 # POPPY
 POPPY_FLAGS := --top $(BENCH_TOP) -I rtl --timescale 1ns/1ps -DFUNCTIONAL --threads 1 --build-threads $(SIM_THREADS) \
