@@ -243,6 +243,8 @@ signoff: layout
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
 	$(MAKE) power-up-states
+	$(MAKE) sim-power-up
+	$(MAKE) sim-power-up-fault
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

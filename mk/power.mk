@@ -36,8 +36,8 @@ $(POWER_MODEL): $(POWER_SIM_SOURCES)
 	mkdir -p $(@D)
 	SECONDS=0; verilator --cc --exe --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
-		-DFUNCTIONAL --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
-		--top-module telluride_jd_tb -Mdir $(@D) -o telluride_jd_tb \
+		-DFUNCTIONAL -DPOWER_UP_NETLIST --x-initial unique --x-assign unique --output-split 20000 \
+		--output-split-cfuncs 1000 --top-module telluride_jd_tb -Mdir $(@D) -o telluride_jd_tb \
 		$(POWER_SIM_SOURCES) $(CURDIR)/scripts/power/saif_window.cpp \
 		> $(@D)/verilate.log 2>&1 || { grep -m 5 '%Error' $(@D)/verilate.log; exit 1; }; \
 		echo "verilate $$SECONDS s" >> $(POWER_DIR)/times.txt
@@ -135,7 +135,8 @@ clock-report: $(FLOW)/10_final.def $(FLOW)/10_final.spef scripts/power/clock_rep
 
 # POWER-UP STATES
 # The final netlist must come out of reset from any power-up state. The gate-level testbench runs the edge test
-# from eleven random starts, and every one must pass.
+# from eleven random starts, and every one must pass. POWER_UP_NETLIST sets the last synchroniser flop high at
+# time zero, so that the internal reset falls after it and the asynchronous clears of the cell models act.
 POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11
 
 power-up-states: $(POWER_BIN)
