@@ -384,6 +384,8 @@ There is one clock, ``clk``, at 115 MHz (8.695 ns) in functional mode and 25 MHz
 
 ``rst_n`` is asynchronous to ``clk``. Its fall and its rise both pass a two-flop synchroniser, whose output drives a third flop, the block's internal reset. The port registers that drive TREADY and the soft-decision outputs are cleared synchronously by the synchroniser's output, at the same edge at which the internal reset clears every other flop, so the ports change only at clock edges and within their output budget. A reset drops the slot in progress (its samples, responses and any unsent results) and holds every ready low until the cycle after the internal reset releases. In ``test_mode`` the flops take their reset straight from ``rst_n``. The edges are given in the interface specification.
 
+The synchroniser's three flops have no reset, so at power-up the internal reset may be high for up to three edges after ``rst_n`` falls, or low from the start. A flop with an asynchronous clear holds its reset value for as long as the internal reset is low, whether or not its clock gate is open. A flop without a reset may hold any value through a reset, and the design must not depend on it. The RTL's assertions are quiet until the internal reset has been low at a clock edge, because a random power-up state can break them before the reset acts.
+
 Full scan uses eight balanced chains of sg13g2_sdfrbpq_1. Clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are high.
 
 Power
@@ -392,3 +394,37 @@ Power
 Each lane, each memory and each pipeline stage has its own clock gate, and synthesis infers more on enabled register groups. The multiplier operands of every lane are ANDed with an enable that is registered a cycle ahead, so an idle lane's multipliers do not switch. Power is measured on the final netlist with extracted parasitics, from the testbench's activity. Full load is one eight-user slot, from its processing start to its last output beat. Slots reach the block at the air interface's rate, whatever their user count, so partial load is one two-user slot (users 3 and 6) averaged over an interval of the same length from its processing start, with no other slot in that interval. Idle is the clock running with no burst.
 
 Idle standard-cell power must be at most 15% of full load, and partial load at most 45%. At least 90% of flops sit behind a clock gate.
+
+Verification
+============
+
+The testbench checks every port against the interface specification and every soft decision against the reference model, in twelve runs. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - design
+     - starts
+     - assertions
+   * - ``make sim-power-up``
+     - RTL, two-state
+     - seeds 1 to 150
+     - on
+   * - ``make power-up-states``
+     - final netlist, cells from their Liberty functions
+     - seeds 1 to 11
+     - none in the netlist
+
+Both simulators clear a flop on the falling edge of the internal reset, while the cells clear on its level. A start with the internal reset already low at time zero would therefore never clear, and flops behind a closed clock gate would keep random values through the whole reset, which no chip can do. The probes set the last synchroniser flop high at time zero and leave every other flop, memory word and latch at its random value. The internal reset then falls at edge 1, 2 or 3 after ``rst_n`` falls, as the first two synchroniser flops decide, and every asynchronous clear acts at that fall.
+
+This covers the chip's case of a reset that is low from power-up. There, every flop with a clear holds its reset value from the start, and every flop without one holds some value. In the probe, every flop with a clear takes its reset value at the fall, and every flop without one holds a value that came from the random start. So from that edge on the probe holds a state that the chip can hold at the same edge, and the rest of the reset (at least eight more edges in the testbench) and the run are simulated from there. Starts in which the internal reset is high for up to three edges are covered as they are.
+
+The probes do not cover:
+
+- starts that the seeds do not draw, since 150 and 11 starts are samples and not a proof,
+- unknown values, which the four-state reset check covers,
+- resets shorter than the testbench's eight cycles at power-up, or a clock that starts after ``rst_n`` rises,
+- any test but ``edge``, and gate delays, since the netlist's cell models have none.
+
+``make sim-power-up-fault`` builds the probe on a copy of the RTL in which the output unit's beat count has no reset (``tests/cases/power_up_count_no_reset.sed``), and passes only if the probe fails on it with an output beat that no slot explains.
