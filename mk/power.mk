@@ -6,8 +6,7 @@ POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPS
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 POWER_RUNS := workload partial idle
-# The activity comes from the random start of seed 1. The workload fails from its first beat at seed 7 on the
-# netlist of r09, which power-up-states keeps as an open miss.
+# The activity comes from the random start of seed 1.
 POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.695
 POWER_LAYOUT := $(FLOW)/10_final.v $(FLOW)/10_final.spef flow/settings.tcl constraints/func.sdc
 POWER_OPENROAD := openroad -no_init -no_splash -exit

@@ -103,3 +103,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r12
+     - RTL simulation and gate-level simulation of the r09 netlist from random power-up states (0 of 150 and 0 of 11 fail)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout (run r09)](runs/r09_routed.png)
 
-**Status: the sign-off command passes, one own check is open.** The whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed` on the layout rebuilt after the second design review's changes (run r09), and the project's own checks passed on it except one: two probes from random power-up states fail (the RTL in 3 of 150 edge runs, the final netlist in 1 of 11), and the one traced so far is an artifact of two-state simulation rather than a fault of the design (listed in `signoff/pending`, r11). Until the probes are mended and every failure is traced, the design is not signed off. The outline is the one that 53% utilization gave in run r02: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. `make` also builds the abstract LEF and the Liberty models at the slow and fast corners, and `make handoff` checks every hand-off view and collects it in `build/handoff/` (see `doc/integration.rst`).
+**Status: the sign-off command passes, and the power-up probes now pass.** The whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed` on the layout rebuilt after the second design review's changes (run r09), and the project's own checks passed on it except the two probes from random power-up states (r11). Every failing start of those probes was traced to the simulators' edge-triggered clears, which never act when a random start leaves the internal reset low from time zero. The probes now start the synchroniser so that the reset falls after time zero, and pass from every start: the RTL in 150 of 150 edge runs with its assertions on, and the final netlist in 11 of 11 (r12). `signoff/pending` lists nothing, but the whole `make signoff` has not been run again since, so the design is not yet signed off. The outline is the one that 53% utilization gave in run r02: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. `make` also builds the abstract LEF and the Liberty models at the slow and fast corners, and `make handoff` checks every hand-off view and collects it in `build/handoff/` (see `doc/integration.rst`).
 
 ## Targets
 
@@ -20,8 +20,8 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 | flops behind clock gates | at least 90% | 98.4% | r11 |
 | static IR drop per rail | at most 3% | 0.053% (the block's own share) | r09 |
 | DC electromigration | within the technology LEF | worst 0.130 of the limit | r09 |
-| coverage, lines and branches | at least 90% | 99.3%, 96.1% | r09 |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | r11 |
+| coverage, lines and branches | at least 90% | 99.3%, 96.1% | r12 |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | r12 |
 | cells | planned 31,000 | 41,382 synthesized, 46,862 placed | r09 |
 | utilization at the floorplan | 53% | 53.0%, 54.6% after routing | r02, r09 |
 
@@ -36,6 +36,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | `make` | the whole flow from synthesis to the routed database, GDS, abstract LEF and Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty, netlist, SPEF, both mode SDCs) after `make check-views`, in `build/handoff/` |
 | `make sim`, `make sim-four-state` | the twelve testbench runs in the two-state and the four-state simulator |
+| `make sim-power-up`, `make sim-power-up-fault` | the edge run from 150 random power-up states with the assertions on, and the same probe on an RTL copy without the reset of the output beat count, which must fail |
 | `signoff run signoff/telluride_jd.toml` | the whole sign-off on the last layout, about an hour |
 
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -59,10 +60,9 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 - The block has 41,570 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r01). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept. Five and six lanes are not implemented.
 - Setup slack at the slow corner is +0.014 ns and hold at the fast corner +0.048 ns (r09): little margin. The worst setup path is the copy from the sample buffers on the west edge to the work memory in the south-east, in one cycle, and the flow's own timing, at nominal RC, sees it 0.74 ns better than sign-off's maximum-RC corner does. A repair at global route with raised RC did not help (r10). A register stage on the copy path, or a repair after routing against a maximum-RC extraction, would.
-- Mutants: the default draw leaves 1 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r11). For each survivor there is an argument from reading the RTL, not a proof, that it changes nothing at the ports (clock-gate enables forced on, flops without reset that clear themselves inside any legal reset, a redundant clear), and one such argument was tried on a mutated copy, which passed the bench as predicted. The assertions of the RTL are quiet only while the internal reset is unknown or low, so a two-state simulation whose random start leaves the internal reset high for the first two or three edges stops on one of them before the reset takes effect (25 of 60 seeds of the edge run, every stop before edge 4, r11). The testbench's own seed and the sign-off's seeds are not among them.
+- Mutants: the default draw leaves 1 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r11). For each survivor there is an argument from reading the RTL, not a proof, that it changes nothing at the ports (clock-gate enables forced on, flops without reset that clear themselves inside any legal reset, a redundant clear), and one such argument was tried on a mutated copy, which passed the bench as predicted.
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
 - The timing models cover functional mode only, and one SPEF serves both corners, because the kit's extraction rules have a single corner. The hand-off SDCs source the sign-off command's port-budget procedures.
-- Two probes from random power-up states fail: the RTL in 3 of 150 edge runs (`make sim-power-up`: seed 77 sends output beats after the reset with no slot pending, seed 124 hangs, seed 143 reopens the sample port early) and the final netlist in 1 of 11 (`make power-up-states`, seed 7, as the synthesized netlist). Seed 77 was traced: its random start set the internal reset to 0 from time zero, so the asynchronous clears never saw a falling edge, and the sequencer's `post_state` (an unused code) and `output_start` stayed set through twelve cycles of reset behind their closed clock gate. A clear in silicon acts on the level, so this is the simulation's, not the design's. The other seeds are not traced yet, and the RTL of r08 fails the same probe at least as often. The power figures come from seed 1.
 - The output stream carries no slot number, so after a slot is discarded for a mismatch the decoder can tell the slots apart only by their order.
