@@ -243,6 +243,7 @@ signoff: layout
 	$(MAKE) checks checks-fault
 	$(MAKE) power-checks
 	$(MAKE) power-up-states
+	$(MAKE) power-up-states-fault
 	$(MAKE) sim-power-up
 	$(MAKE) sim-power-up-fault
 

@@ -11,7 +11,8 @@ POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.695
 POWER_LAYOUT := $(FLOW)/10_final.v $(FLOW)/10_final.spef flow/settings.tcl constraints/func.sdc
 POWER_OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: power power-fault gated-flops gated-flops-fault clock-report power-checks power-up-states
+.PHONY: power power-fault gated-flops gated-flops-fault clock-report power-checks power-up-states \
+	power-up-states-fault
 
 power-checks: power power-fault gated-flops gated-flops-fault clock-report
 
@@ -137,15 +138,39 @@ clock-report: $(FLOW)/10_final.def $(FLOW)/10_final.spef scripts/power/clock_rep
 # from eleven random starts, and every one must pass. POWER_UP_NETLIST sets the last synchroniser flop high at
 # time zero, so that the internal reset falls after it and the asynchronous clears of the cell models act.
 POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11
+POWER_UP_FAULT_BIN := $(POWER_DIR)/power_up_fault/telluride_jd_tb
+
+# edge runs of binary $(1) from seeds $(2), logs in $(3), with the failures as FIGURE $(4)
+define power_up_netlist_runs
+mkdir -p $(3); \
+failed=0; \
+for seed in $(2); do \
+  log=$(3)/seed$$seed.log; \
+  ./$(1) +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.695 +test=edge > $$log 2>&1; \
+  if grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then echo "seed $$seed pass"; \
+  else echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|Error')"; failed=$$((failed + 1)); fi; \
+done; \
+echo "FIGURE $(4) $$failed"
+endef
 
 power-up-states: $(POWER_BIN)
-	mkdir -p $(POWER_DIR)/power_up
-	failed=0; \
-	for seed in $(POWER_UP_SEEDS); do \
-	  log=$(POWER_DIR)/power_up/seed$$seed.log; \
-	  ./$(POWER_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.695 +test=edge > $$log 2>&1; \
-	  if grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then echo "seed $$seed pass"; \
-	  else echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|Error')"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "FIGURE power_up_failures $$failed"; \
+	$(call power_up_netlist_runs,$(POWER_BIN),$(POWER_UP_SEEDS),$(POWER_DIR)/power_up,power_up_failures); \
 	test $$failed -eq 0
+
+# The probe must fail on a copy of the netlist in which the sequencer's post-processing state loses its clear.
+# The beat count of the RTL's bad input passed here from four starts: without its clear it still counts down at
+# every edge of the port clear, since the output unit's clock runs then. This copy needs no activity, so it is
+# built without SAIF.
+$(POWER_UP_FAULT_BIN): $(POWER_SIM_SOURCES) tests/cases/power_up_post_state_no_clear.awk
+	mkdir -p $(@D)
+	awk -f tests/cases/power_up_post_state_no_clear.awk $(FLOW)/10_final.v > $(@D)/10_final.v
+	! cmp -s $(FLOW)/10_final.v $(@D)/10_final.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+		-Wno-MULTIDRIVEN -DFUNCTIONAL -DPOWER_UP_NETLIST --x-initial unique --x-assign unique --output-split 20000 \
+		--output-split-cfuncs 1000 -j $(POWER_THREADS) --top-module telluride_jd_tb -Mdir $(@D) -o telluride_jd_tb \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(filter-out $(FLOW)/10_final.v,$(POWER_SIM_SOURCES)) $(@D)/10_final.v \
+		> $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
+
+power-up-states-fault: $(POWER_UP_FAULT_BIN)
+	$(call power_up_netlist_runs,$(POWER_UP_FAULT_BIN),1 2 3 4,$(POWER_DIR)/power_up_fault,power_up_fault_failures); \
+	if [ $$failed -eq 0 ]; then echo "the probe passed with the post-processing state uncleared"; exit 1; fi
