@@ -427,4 +427,4 @@ The probes do not cover:
 - resets shorter than the testbench's eight cycles at power-up, or a clock that starts after ``rst_n`` rises,
 - any test but ``edge``, and gate delays, since the netlist's cell models have none.
 
-``make sim-power-up-fault`` builds the probe on a copy of the RTL in which the output unit's beat count has no reset (``tests/cases/power_up_count_no_reset.sed``), and passes only if the probe fails on it with an output beat that no slot explains.
+``make sim-power-up-fault`` builds the probe on a copy of the RTL in which the output unit's beat count has no reset (``tests/cases/power_up_count_no_reset.sed``), and passes only if the probe fails on it with an output beat that no slot explains. ``make power-up-states-fault`` passes only if the netlist probe fails on a copy of the final netlist whose three flops of the sequencer's ``post_state`` have their clear pins tied high (``tests/cases/power_up_post_state_no_clear.awk``). The beat count serves less well there: without its clear it still counts down at every edge of the port clear, while the output unit's clock runs and the output register is held empty, so most start values are gone before the reset ends, and four starts of the netlist all passed with it.

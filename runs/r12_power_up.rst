@@ -68,6 +68,9 @@ Results
    * - RTL without the reset of the output beat count, seeds 1 to 10 (``make sim-power-up-fault``)
      - not run
      - 10 fail, as required
+   * - final netlist with the clears of ``post_state`` tied off, seeds 1 to 4 (``make power-up-states-fault``)
+     - not run
+     - 3 fail, as required
 
 ::
 
@@ -75,6 +78,10 @@ Results
    FIGURE power_up_failures 0
    seed 1 FAIL: [14] ERROR output beat with no slot pending: I -100 Q -63 user 3 half 0 code 2 last 1
    FIGURE rtl_power_up_fault_failures 10
+   seed 2 FAIL: [14746] ERROR test edge slot 1 beat 0: expected I 45 Q 44 ..., got I 0 Q 0 user 0 half 1 ...
+   FIGURE power_up_fault_failures 3
+
+The netlist's bad input was first the RTL's, the four beat-count flops with their clears tied high, and all four starts passed. Without its clear the count still falls by one at every edge of the port clear, because the output unit's clock runs then and the empty output register pops, so a start value of up to about nine is gone before the reset ends. The sequencer's ``post_state`` has no such path, so its uncleared copy is the bad input that is kept.
 
 The flow was run again from the changed RTL, and the final netlist is the same in every byte as the one built before the change. Seed 7 was first reproduced in a build of the harness as it was in r11 (``seed 7: BENCH FAIL``). The harness with the preset draws the same start at seed 7 apart from the third synchroniser flop (the first two are 0 in both, and at cycle 7 only the 423 flops above differ), and passes. A build with other options (``--binary``, no SAIF) drew other starts for the same seeds, so a seed names a start only within one build.
 
@@ -99,12 +106,11 @@ The function checks of the sign-off were run on the changed RTL with ``signoff r
      - 29 of 30 / 15 of 20
      - 29 of 30 / 15 of 20
 
-The survivors are of the kinds that r11 argues for: a lane's clock-gate test enable stuck at 1, ``slot_active`` and ``feed_active`` stuck at 1, the case match of ``issue`` in the logic of the factor unit's ``fetch``, and ``samples_ready`` and ``sums_ready`` without reset.
+The survivors are of the kinds that r11 argues for: a lane's clock-gate test enable stuck at 1, ``slot_active`` and ``feed_active`` stuck at 1, the case match of ``issue`` in the logic of the factor unit's ``fetch``, and ``samples_ready`` and ``sums_ready`` without reset. ``make sim-four-state`` passed all twelve runs in the four-state simulator, and the four-state reset check passed on the RTL and the final netlist and failed on its bad input.
 
 Not run
 =======
 
 - The whole ``make signoff``, so the design is not signed off by this run.
 - The power windows were not measured again in the harness with the preset, and the figures of r11 stand.
-- The gate-level probe has no bad input of its own. It shares the preset and the testbench with the RTL probe, whose bad input fails.
 - The old assertions were not run with the preset, so how often they would stop there was not measured.

@@ -37,6 +37,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty, netlist, SPEF, both mode SDCs) after `make check-views`, in `build/handoff/` |
 | `make sim`, `make sim-four-state` | the twelve testbench runs in the two-state and the four-state simulator |
 | `make sim-power-up`, `make sim-power-up-fault` | the edge run from 150 random power-up states with the assertions on, and the same probe on an RTL copy without the reset of the output beat count, which must fail |
+| `make power-up-states`, `make power-up-states-fault` | the gate-level edge run of the final netlist from 11 random power-up states, and the same on a netlist copy whose post-processing state flops lose their clear, which must fail |
 | `signoff run signoff/telluride_jd.toml` | the whole sign-off on the last layout, about an hour |
 
 The design is flat, so flat timing across a hierarchy does not apply.
