@@ -318,6 +318,9 @@ signoff: layout
 	$(MAKE) integration-tables integration-tables-fault
 	$(MAKE) handoff
 	$(MAKE) power-up-states
+	$(MAKE) power-up-states-fault
+	$(MAKE) sim-power-up
+	$(MAKE) sim-power-up-fault
 
 # The worst setup endpoints of the sign-off's slow corner beside the flow's final figure for each.
 timing-agreement: $(FLOW)/10_final.odb scripts/endpoint_table.py

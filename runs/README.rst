@@ -103,6 +103,14 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r12
+     - RTL simulation and gate-level simulation of the r09 netlist from random power-up states (0 of 150 and 0 of 11 fail)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r14
      - integration figures and hand-off power on the routed layout of the frozen design, from scripts
      - -
