@@ -163,8 +163,8 @@ Hand-off views
      - timing models of scan shift at 25 MHz, at the same corners
    * - ``telluride_jd.v``
      - final netlist, without filler cells
-   * - ``telluride_jd.spef``
-     - parasitics of the routed layout
+   * - ``telluride_jd.spef``, ``telluride_jd_max.spef``, ``telluride_jd_min.spef``
+     - parasitics of the routed layout from the kit's extraction rules, at nominal capacitance and with the capacitance 12% up for the slow corner and 12% down for the fast one
    * - ``telluride_jd_func.sdc``, ``telluride_jd_shift.sdc``
      - the block's constraints in functional mode and in scan shift, standing alone
    * - ``telluride_jd_power.rpt``
@@ -198,7 +198,7 @@ Timing models
 - The clock tree's insertion delay is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. The chip must balance its own registers against it.
 - The models hold no path inside the block. Register-to-register timing is signed off at block level and shows at the chip only as the minimum period.
 - ``scan_en`` and ``test_mode`` are held by case analysis in each mode and carry no arcs. Input bits that the interface specification ignores reach no register and carry no arcs.
-- The kit's extraction rules have a single process corner, so one SPEF serves both corners and the fast models have the same wire parasitics as the slow ones.
+- The slow models read the SPEF with the capacitance 12% up and the fast models the one with it 12% down, as the sign-off's corners do.
 - The SRAMs are timed from the kit's own slow and fast views, so the models are no estimates. The models carry no power data.
 
 Abstract
