@@ -172,3 +172,19 @@ check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/vie
 		$(VIEWS)/$(TOP)_fast.lib) > $(VIEW_FAULT)/unparsed_line.log,the views check)
 	grep '^FAIL  .*unparsed_line.lib:[0-9]*: line not understood' $(VIEW_FAULT)/unparsed_line.log
 	@echo "views faults: all three bad inputs failed as expected"
+
+# SLOT NUMBER
+# The RTL with the soft-decision slot number taken from the received configuration, which already holds the
+# next slot while the first slot's second half leaves, must fail the testbench's slot-number check.
+SLOT_FAULT := $(CHECKS)/slot_fault
+
+.PHONY: check-slot-fault
+
+check-slot-fault: tests/cases/slot_number_received.sed tb/telluride_jd_tb.sv $(RTL) $(RTL_INCLUDES)
+	mkdir -p $(SLOT_FAULT)/rtl
+	cp $(RTL) $(RTL_INCLUDES) $(SLOT_FAULT)/rtl/
+	sed -f tests/cases/slot_number_received.sed rtl/telluride_jd.sv > $(SLOT_FAULT)/rtl/telluride_jd.sv
+	$(call expect_failure,$(MAKE) --no-print-directory sim-one SIM_DIR=$(SLOT_FAULT) TEST=handover \
+		RTL_FILES="$(addprefix $(SLOT_FAULT)/,$(CHECK_RTL))" > $(SLOT_FAULT)/make.log 2>&1,the slot-number check)
+	grep -m 1 'slot number [0-9]* expected' $(SLOT_FAULT)/verilator/one.log
+	@echo "slot fault: the number of the received slot failed as expected"

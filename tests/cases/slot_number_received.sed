@@ -1,0 +1,1 @@
+s/\.number         (active_number),/.number         (received_number),/
