@@ -1,0 +1,1 @@
+s/responses_ready <= held & ~responses_release;/responses_ready <= held;/
