@@ -1,0 +1,105 @@
+# MUTANT PROOFS
+# A mutant that no test can reach is proved equal to the RTL. Its sed script in tests/cases/ makes the mutated
+# copy of one RTL file, synthesis builds the unit or the whole block from that copy, and the equivalence
+# checker compares the netlist with the reference of the unchanged RTL. Both designs start from a reset, after
+# which the reset is free, so resets in mid-traffic are covered. Scan and test mode are held off. A unit that
+# is proved alone is equal inside the block too, since the block adds only inputs that the unit proof leaves
+# free.
+#
+# A register that a mutant leaves without reset may hold any value once the reset ends.
+#
+# A memory ignores its address, data and mask pins while its enable is low, so both copies take these pins
+# through a mask of the enable. Without it a counter that moves while its memory is idle reads as a difference.
+PROOF_DIR := build/proofs
+PROOF_THREADS := 3
+PROOF_WALL := 600
+PROOF_WRAPPERS := rtl/sram_512x64.sv rtl/sram_512x32.sv
+
+# case, the RTL file that its script changes, the module that is compared, and the units that stay boxes in
+# both designs, joined by +. A box's inputs are compared in every cycle and its outputs are taken as equal, so
+# a unit that the script leaves alone can be boxed to keep the proof small.
+PROOF_FP16 := fp16_add+fp16_multiply+rsqrt_unit
+PROOF_CASES := slot_gate_open:sequencer:sequencer:none \
+               diagonal_fetch_kept:factor_unit:factor_unit:$(PROOF_FP16) \
+               slice_unreset:factor_unit:factor_unit:$(PROOF_FP16) \
+               flight_valid_unreset:factor_unit:factor_unit:$(PROOF_FP16) \
+               transform_read_unreset:transform_unit:$(TOP):factor_unit+mac_lane+output_unit+lane_feed \
+               transform_gate_test:transform_unit:$(TOP):factor_unit+mac_lane+output_unit+lane_feed \
+               feed_gate_open:lane_feed:$(TOP):factor_unit+mac_lane+output_unit+transform_unit \
+               chip_word_bit_set:lane_feed:$(TOP):factor_unit+mac_lane+output_unit+transform_unit \
+               samples_ready_unreset:sample_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
+               sums_ready_unreset:output_unit:$(TOP):factor_unit+mac_lane+transform_unit+lane_feed \
+               release_ignored:response_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
+               user_count_always:factor_unit:$(TOP):$(PROOF_FP16)+mac_lane+output_unit+transform_unit+lane_feed
+
+# a real fault, which the checker must find
+PROOF_FAULT := fault_numbers_seven_apart:sequencer:sequencer:none
+
+define newline
+
+
+endef
+
+proof_field = $(word $(2),$(subst :, ,$(1)))
+
+$(PROOF_DIR)/rtl.stamp: $(RTL) $(RTL_INCLUDES) tests/cases/proof_idle_macro_pins.sed tools/proofs.mk
+	rm -rf $(PROOF_DIR)/rtl
+	mkdir -p $(PROOF_DIR)/rtl
+	cp $(RTL) $(RTL_INCLUDES) $(PROOF_DIR)/rtl/
+	$(foreach wrapper,$(PROOF_WRAPPERS),sed -f tests/cases/proof_idle_macro_pins.sed $(wrapper) > $(PROOF_DIR)/$(wrapper);)
+	touch $@
+
+# $(call prove_mutant,CASE,FILE,MODULE,BOXES) leaves the checker's exit status in $(PROOF_DIR)/CASE/status
+define prove_mutant
+rm -rf $(PROOF_DIR)/$(1)
+mkdir -p $(PROOF_DIR)/$(1)/in
+cp -r $(PROOF_DIR)/rtl $(PROOF_DIR)/$(1)/rtl
+sed -f tests/cases/mutant_$(1).sed $(PROOF_DIR)/rtl/$(2).sv > $(PROOF_DIR)/$(1)/rtl/$(2).sv
+if cmp -s $(PROOF_DIR)/rtl/$(2).sv $(PROOF_DIR)/$(1)/rtl/$(2).sv; then echo "$(1): the script changes nothing"; exit 1; fi
+gatesyn ref --top $(3) --threads $(PROOF_THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -I $(PROOF_DIR)/rtl \
+	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) -o $(PROOF_DIR)/$(1)/in/reference.v $(addprefix $(PROOF_DIR)/,$(RTL)) > $(PROOF_DIR)/$(1)/reference.log 2>&1
+gatesyn --top $(3) --threads $(PROOF_THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --same-polarity --registers keep \
+	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) --stages $(PROOF_DIR)/$(1)/in/hints -I $(PROOF_DIR)/$(1)/rtl -o $(PROOF_DIR)/$(1)/in/mutant.v \
+	$(addprefix $(PROOF_DIR)/$(1)/,$(RTL)) > $(PROOF_DIR)/$(1)/synth.log 2>&1
+printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/reference.v', 'in/reference.v.boxes']" \
+	"  - ['in/mutant.v', 'in/reference.v.boxes']" \
+	"verilog_design1_top: '$(3)'" \
+	"verilog_design2_top: '$(3)'" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+	"mode: reset" \
+	$(if $(filter $(TOP),$(3)),"reset: {rst_n: 0}" "reset_cycles: 4" "constants: {scan_en: 0$(comma) test_mode: 0}",\
+	"reset: {rst_n: 0$(if $(shell grep -l port_clear_n rtl/$(2).sv),$(comma) port_clear_n: 0)}" "reset_cycles: 1" \
+	"constants: {test_enable: 0}") \
+	"race: hold" \
+	$(if $(findstring _unreset,$(1)),"unset_registers: chosen_after_reset") \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock_gates: as_enables" \
+	"clock: ['clk']" \
+	"hints: ['in/hints']" \
+	"threads: $(PROOF_THREADS)" \
+	"budget_wall_s: $(PROOF_WALL)" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" > $(PROOF_DIR)/$(1)/job.yaml
+cd $$(realpath $(PROOF_DIR)/$(1)); SECONDS=0; status=0; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	echo $$status > status; printf '%-24s %-16s exit %s, %4d s  %s\n' $(1) $(3) $$status $$SECONDS \
+	"$$(grep -m1 -o 'Verdict: [A-Z-]*' eqcheck.out)"
+endef
+
+.PHONY: mutant-proofs mutant-proof-fault
+
+# Every case must be proved (exit 0). No answer (exit 2) counts as a failure.
+mutant-proofs: $(PROOF_DIR)/rtl.stamp $(foreach case,$(PROOF_CASES),tests/cases/mutant_$(call proof_field,$(case),1).sed)
+	$(foreach case,$(PROOF_CASES),$(call prove_mutant,$(call proof_field,$(case),1),$(call proof_field,$(case),2),$(call proof_field,$(case),3),$(call proof_field,$(case),4))$(newline))
+	failed=0; for case in $(foreach case,$(PROOF_CASES),$(call proof_field,$(case),1)); do \
+		test "$$(cat $(PROOF_DIR)/$$case/status)" = 0 || failed=$$((failed + 1)); \
+	done; echo "FIGURE mutant_proofs_open $$failed"; test $$failed -eq 0
+
+# The fault must be found not equivalent (exit 1).
+mutant-proof-fault: $(PROOF_DIR)/rtl.stamp tests/cases/mutant_$(call proof_field,$(PROOF_FAULT),1).sed
+	$(call prove_mutant,$(call proof_field,$(PROOF_FAULT),1),$(call proof_field,$(PROOF_FAULT),2),$(call proof_field,$(PROOF_FAULT),3),$(call proof_field,$(PROOF_FAULT),4))
+	test "$$(cat $(PROOF_DIR)/$(call proof_field,$(PROOF_FAULT),1)/status)" = 1
+	grep -m 1 'Found difference' $(PROOF_DIR)/$(call proof_field,$(PROOF_FAULT),1)/eqcheck.out
+	@echo "mutant proof fault: the changed pairing rule was found, as expected"
