@@ -22,6 +22,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 -include tools/sim.mk
 include tools/tools.mk
+-include tools/proofs.mk
 include mk/checks.mk
 -include mk/power.mk
 

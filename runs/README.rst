@@ -103,3 +103,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r13
+     - testbench with the output slot number, mutant survivors of both draws, 3 of 12 proved equivalent
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

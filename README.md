@@ -21,7 +21,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 | static IR drop per rail | at most 3% | 0.053% (the block's own share) | r09 |
 | DC electromigration | within the technology LEF | worst 0.130 of the limit | r09 |
 | coverage, lines and branches | at least 90% | 99.3%, 96.1% | r09 |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | r11 |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 (seed 2: 28 of 30, 17 of 20) | r13 |
 | cells | planned 31,000 | 41,382 synthesized, 46,862 placed | r09 |
 | utilization at the floorplan | 53% | 53.0%, 54.6% after routing | r02, r09 |
 
@@ -59,7 +59,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 - The block has 41,570 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r01). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept. Five and six lanes are not implemented.
 - Setup slack at the slow corner is +0.014 ns and hold at the fast corner +0.048 ns (r09): little margin. The worst setup path is the copy from the sample buffers on the west edge to the work memory in the south-east, in one cycle, and the flow's own timing, at nominal RC, sees it 0.74 ns better than sign-off's maximum-RC corner does. A repair at global route with raised RC did not help (r10). A register stage on the copy path, or a repair after routing against a maximum-RC extraction, would.
-- Mutants: the default draw leaves 1 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r11). For each survivor there is an argument from reading the RTL, not a proof, that it changes nothing at the ports (clock-gate enables forced on, flops without reset that clear themselves inside any legal reset, a redundant clear), and one such argument was tried on a mutated copy, which passed the bench as predicted. The assertions of the RTL are quiet only while the internal reset is unknown or low, so a two-state simulation whose random start leaves the internal reset high for the first two or three edges stops on one of them before the reset takes effect (25 of 60 seeds of the edge run, every stop before edge 4, r11). The testbench's own seed and the sign-off's seeds are not among them.
+- Mutants: the default draw leaves 2 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r13). Three of the twelve are proved equivalent by their unit alone (`make mutant-proofs`): the sequencer's slot gate forced open, the factor unit's redundant clear of `fetch` and its `flight_valid` without reset. The other nine, clock-gate enables forced on, flops without reset, a stale read item, a chip-word bit that only filter steps read and a release seen one cycle late, rest on arguments from reading the RTL, because the equivalence checker decides nothing yet at the level of the block, where eight of them need their surroundings. The sign-off keeps a mutant with a reason only for a whole module, so the proved ones still count as survivors. The assertions of the RTL are quiet only while the internal reset is unknown or low, so a two-state simulation whose random start leaves the internal reset high for the first two or three edges stops on one of them before the reset takes effect (25 of 60 seeds of the edge run, every stop before edge 4, r11). The testbench's own seed and the sign-off's seeds are not among them.
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 429 compare points in the lanes' multipliers. Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
