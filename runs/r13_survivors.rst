@@ -41,7 +41,7 @@ The default draw lost one kill without a change to any test: mutant 27 (``slice`
 
 Each survivor has a sed script in ``tests/cases/`` that makes the mutated copy, and ``make mutant-proofs`` compares it with the RTL in the equivalence checker after a reset, with the reset free afterwards and scan held off. Units that the script leaves alone may stay as boxes, whose inputs are compared in every cycle. The memory wrappers pass address, data and mask to the macros only while their enable is high, in both designs, because a disabled memory ignores them (``tests/cases/proof_idle_macro_pins.sed``). ``make mutant-proof-fault`` shows the checker finding a real fault, the pairing rule with slot numbers 7 apart instead of 8.
 
-Three survivors are proved equal to the RTL by their unit alone, with the binary16 operators of the factor unit as boxes. A unit that is equal alone stays equal inside the block. The other nine are not decided, and keep their reasons from reading. Eight of them need the block around their unit (a port clear, a memory's enable, the sequencer's order), and there the checker decides nothing yet. As a control, an unchanged copy of the RTL was compared at the block level: with registers merged by synthesis the checker reported a difference at an input of a boxed unit in the first frame, with an incomplete witness, and with registers kept it gave no answer within 180 s. The block-level runs of the mutants ended the same two ways (not equivalent in the first frame with an incomplete witness, or no answer), so they say nothing about the mutants.
+Three survivors are proved equal to the RTL by their unit alone, with the binary16 operators of the factor unit as boxes. A unit that is equal alone stays equal inside the block. The other nine are not decided, and keep their reasons from reading. Eight of them need the block around their unit (a port clear, a memory's enable, the sequencer's order), and there the checker decides nothing yet. As a control, an unchanged copy of the RTL was compared at the block level, with the same boxes as the ingress cases. The checker gave no answer within 180 s, and within 600 s it reported the copy not equivalent at ``rank_user`` bit 22, an input of the boxed output unit, in frame 49 with an incomplete witness, naming three bits of that register that synthesis had merged as having no partner. The block-level runs of the mutants ended in the same two ways, so they say nothing about the mutants, and the block-level setup has to be mended before it can decide them.
 
 .. list-table::
    :header-rows: 1
@@ -108,5 +108,5 @@ Not run
 =======
 
 - The whole sign-off, the gate-level runs and the power-up probes were not run again. The slot number adds four bits to the output path, and the layout has not been rebuilt.
-- The block-level proofs were given 180 s each. A longer budget, or a reference whose registers the checker can pair, may decide them.
+- The block-level proofs were given 180 s each, and the control showed that their setup does not yet hold for an unchanged copy. Pairing the merged configuration registers, or comparing the units with their neighbours alone, may mend it.
 - The reasons for the nine undecided survivors rest on reading the RTL.
