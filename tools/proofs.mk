@@ -28,7 +28,7 @@ PROOF_CASES := slot_gate_open:sequencer:sequencer:none \
                feed_gate_open:lane_feed:$(TOP):factor_unit+mac_lane+output_unit+transform_unit \
                chip_word_bit_set:lane_feed:$(TOP):factor_unit+mac_lane+output_unit+transform_unit \
                samples_ready_unreset:sample_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
-               sums_ready_unreset:output_unit:$(TOP):factor_unit+mac_lane+transform_unit+lane_feed \
+               sums_ready_unreset:output_unit:proof_output_reset:none \
                release_ignored:response_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
                user_count_always:factor_unit:$(TOP):$(PROOF_FP16)+mac_lane+output_unit+transform_unit+lane_feed
 
@@ -42,10 +42,12 @@ endef
 
 proof_field = $(word $(2),$(subst :, ,$(1)))
 
-$(PROOF_DIR)/rtl.stamp: $(RTL) $(RTL_INCLUDES) tests/cases/proof_idle_macro_pins.sed tools/proofs.mk
+PROOF_HARNESSES := $(wildcard tests/cases/proof_*.sv)
+
+$(PROOF_DIR)/rtl.stamp: $(RTL) $(RTL_INCLUDES) $(PROOF_HARNESSES) tests/cases/proof_idle_macro_pins.sed tools/proofs.mk
 	rm -rf $(PROOF_DIR)/rtl
 	mkdir -p $(PROOF_DIR)/rtl
-	cp $(RTL) $(RTL_INCLUDES) $(PROOF_DIR)/rtl/
+	cp $(RTL) $(RTL_INCLUDES) $(PROOF_HARNESSES) $(PROOF_DIR)/rtl/
 	$(foreach wrapper,$(PROOF_WRAPPERS),sed -f tests/cases/proof_idle_macro_pins.sed $(wrapper) > $(PROOF_DIR)/$(wrapper);)
 	touch $@
 
@@ -57,10 +59,13 @@ cp -r $(PROOF_DIR)/rtl $(PROOF_DIR)/$(1)/rtl
 sed -f tests/cases/mutant_$(1).sed $(PROOF_DIR)/rtl/$(2).sv > $(PROOF_DIR)/$(1)/rtl/$(2).sv
 if cmp -s $(PROOF_DIR)/rtl/$(2).sv $(PROOF_DIR)/$(1)/rtl/$(2).sv; then echo "$(1): the script changes nothing"; exit 1; fi
 gatesyn ref --top $(3) --threads $(PROOF_THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -I $(PROOF_DIR)/rtl \
-	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) -o $(PROOF_DIR)/$(1)/in/reference.v $(addprefix $(PROOF_DIR)/,$(RTL)) > $(PROOF_DIR)/$(1)/reference.log 2>&1
+	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) \
+	-o $(PROOF_DIR)/$(1)/in/reference.v $(addprefix $(PROOF_DIR)/rtl/,$(notdir $(RTL) $(PROOF_HARNESSES))) \
+	> $(PROOF_DIR)/$(1)/reference.log 2>&1
 gatesyn --top $(3) --threads $(PROOF_THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --same-polarity --registers keep \
-	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) --stages $(PROOF_DIR)/$(1)/in/hints -I $(PROOF_DIR)/$(1)/rtl -o $(PROOF_DIR)/$(1)/in/mutant.v \
-	$(addprefix $(PROOF_DIR)/$(1)/,$(RTL)) > $(PROOF_DIR)/$(1)/synth.log 2>&1
+	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) \
+	--stages $(PROOF_DIR)/$(1)/in/hints -I $(PROOF_DIR)/$(1)/rtl -o $(PROOF_DIR)/$(1)/in/mutant.v \
+	$(addprefix $(PROOF_DIR)/$(1)/rtl/,$(notdir $(RTL) $(PROOF_HARNESSES))) > $(PROOF_DIR)/$(1)/synth.log 2>&1
 printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -70,8 +75,9 @@ printf '%s\n' \
 	"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
 	"mode: reset" \
 	$(if $(filter $(TOP),$(3)),"reset: {rst_n: 0}" "reset_cycles: 4" "constants: {scan_en: 0$(comma) test_mode: 0}",\
+	$(if $(filter proof_%,$(3)),"reset: {rst_n: 0}" "reset_cycles: 4" "constants: {test_enable: 0}",\
 	"reset: {rst_n: 0$(if $(shell grep -l port_clear_n rtl/$(2).sv),$(comma) port_clear_n: 0)}" "reset_cycles: 1" \
-	"constants: {test_enable: 0}") \
+	"constants: {test_enable: 0}")) \
 	"race: hold" \
 	$(if $(findstring _unreset,$(1)),"unset_registers: chosen_after_reset") \
 	"golden_x: free" \
