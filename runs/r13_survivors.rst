@@ -72,7 +72,7 @@ Three survivors are proved equal to the RTL by their unit alone, with the binary
      - not decided (block level). It holds its own gate open and clears at the first edge of the internal reset, which spans at least one edge
    * - 104 (default)
      - ``sums_ready`` of the output unit without reset
-     - not decided (block level). The port clear holds the unit gate open during the reset, so it clears at its first edge
+     - not decided, also with the output unit behind the reset synchroniser alone (``tests/cases/proof_output_reset.sv``, 300 s). The port clear holds the unit gate open during the reset, so it clears at its first edge
    * - 23 (seed 2)
      - ``read_access`` of the transform unit without reset
      - not decided (block level). A stale read item after a reset is overwritten or shifted out of the window before its period is written
