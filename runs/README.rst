@@ -111,6 +111,14 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r13
+     - testbench with the output slot number, mutant survivors of both draws, 3 of 12 proved equivalent
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r14
      - integration figures and hand-off power on the routed layout of the frozen design, from scripts
      - -
