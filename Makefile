@@ -314,7 +314,7 @@ signoff: layout
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) timing-agreement timing-agreement-fault
 	$(MAKE) model-test factor-bench
-	$(MAKE) checks checks-fault
+	$(MAKE) checks checks-fault check-slot-fault
 	$(MAKE) power-checks
 	$(MAKE) integration-tables integration-tables-fault
 	$(MAKE) handoff
