@@ -128,3 +128,18 @@ A reading of the slot numbering after the RTL freeze found one more case, whose 
      - serious
      - A 0.75 ns slew limit on every net (specification, Timing margins), and an ECO stage on the routed database that repairs against OpenROAD's extraction at the sign-off corners. The flow now reads the worst setup and hold slack within 1 ps of the sign-off's.
      - r15 (setup +0.398 ns, fast hold +0.109 ns), and the whole sign-off of the final layout
+   * - 18
+     - Once the slew limit applied, the sign-off held 12 pins over it (worst 0.96 ns) on a buffer and inverter tree from one of synthesis's two tie cells, which reached some 4,000 constant pins (resets of flops without reset, SRAM test pins). The timer gives a constant net no slew, so no repair in the flow saw them.
+     - serious
+     - Placement gives each constant pin a tie cell near it and removes the trees. The slew repairs also lift the case analysis of ``scan_en`` and ``test_mode``, whose trees the sign-off holds to the limit too.
+     - the whole sign-off of the final layout (electrical, r16)
+   * - 19
+     - The random-start probes failed from 3 of 150 RTL starts and 1 of 11 netlist starts. Every failing start had the three synchroniser flops at 0, so the internal reset was low from time zero, and the simulators, which clear a flop on the falling edge of its reset, never cleared the flops behind closed clock gates. The cells clear on the level, so no fault of the design was found.
+     - minor (verification)
+     - The probes start the last synchroniser flop high, so the reset falls after time zero and the clears act, and the RTL's assertions wait for the first reset. The specification's Verification section says what the probes cover and what they leave out.
+     - ``make sim-power-up`` (150 of 150) and ``make power-up-states`` (11 of 11), each with a bad input that must fail (r12, r16)
+   * - 20
+     - Mutants of the sign-off's two draws survived the testbench (12 in all), with arguments from reading only.
+     - minor (verification)
+     - Each survivor has a script that makes its mutated copy, and ``make mutant-proofs`` compares it with the RTL. Three are proved equivalent by their unit alone. The other nine need the block around their unit, where the equivalence checker decides nothing yet, and stay open with their reasons (README, Known weaknesses).
+     - r13
