@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+# Files made by pattern rules (stamps, parasitics) are compared by date like any other and kept, never
+# treated as intermediates, which a sub-make would remake along with everything after them.
+.NOTINTERMEDIATE:
 .SUFFIXES:
 
 TOP := telluride_jd
@@ -183,11 +185,19 @@ $(FLOW)/9_route.odb $(FLOW)/9_route.def &: $(STAMPS)/route.sum
 # EXTRACTION
 # The routed layouts are extracted in OpenROAD, whose extraction the sign-off uses too. The router's own
 # extraction read logic paths up to 0.11 ns slower than the sign-off did (run r15).
-$(FLOW)/%.spef $(FLOW)/%_max.spef $(FLOW)/%_min.spef &: $(STAMPS)/extract_%.sum
-	SECONDS=0; EXTRACT_DEF=$(FLOW)/$*.def EXTRACT_STEM=$(FLOW)/$* openroad -no_init -exit flow/extract.tcl \
-		> $(FLOW)/logs/extract_$*.log 2>&1 || { tail -20 $(FLOW)/logs/extract_$*.log; exit 1; }; \
-		echo "extract_$* $$SECONDS s" >> $(FLOW)/logs/times.txt
-	grep '^extract:' $(FLOW)/logs/extract_$*.log
+define extract_stage
+SECONDS=0; EXTRACT_DEF=$(FLOW)/$(1).def EXTRACT_STEM=$(FLOW)/$(1) openroad -no_init -exit flow/extract.tcl \
+	> $(FLOW)/logs/extract_$(1).log 2>&1 || { tail -20 $(FLOW)/logs/extract_$(1).log; exit 1; }; \
+	echo "extract_$(1) $$SECONDS s" >> $(FLOW)/logs/times.txt
+grep '^extract:' $(FLOW)/logs/extract_$(1).log
+endef
+
+# Explicit rules, because make remade the second and third file of a grouped pattern rule every time.
+$(FLOW)/9_route.spef $(FLOW)/9_route_max.spef $(FLOW)/9_route_min.spef &: $(STAMPS)/extract_9_route.sum
+	$(call extract_stage,9_route)
+
+$(FLOW)/9_eco.spef $(FLOW)/9_eco_max.spef $(FLOW)/9_eco_min.spef &: $(STAMPS)/extract_9_eco.sum
+	$(call extract_stage,9_eco)
 
 # ECO
 # The last repair runs on the routed database against wires extracted at the sign-off corners.
