@@ -68,7 +68,7 @@ The block's supply pins are TopMetal1 stripes across the core. The chip's grid m
 
 .. include:: generated/supply.rst
 
-The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.053% (0.64 mV) in run r09. That leaves 2.947% of the nominal 1.20 V (35.4 mV) to the chip, from its supply to the block's stripes, on each rail. The block's drop was not measured again on the layout of run r14.
+The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
 
 Power
 =====
@@ -118,35 +118,32 @@ The block is not signed off while the random power-up probes fail (first row). T
    * - weakness
      - figure
      - run
-   * - Probes from random power-up states fail. The one seed traced so far is an artifact of two-state simulation, and the others are not traced yet.
-     - RTL 3 of 150 edge runs, final netlist 1 of 11
-     - r11
-   * - Little timing margin. The worst setup path copies from the sample buffers on the west edge to the work memory in the south-east in one cycle.
-     - setup +0.014 ns (slow corner), hold +0.048 ns (fast corner)
-     - r09
    * - ``m_soft_tready`` is not registered at its pin (see Port budgets).
      - inside its 3.9 ns input budget
-     - r09
+     - r16
    * - The equivalence of the routed netlist with the RTL rests on random cycles for some compare points in the lanes' multipliers.
-     - 429 of 16,058 points on 20,000 random cycles
-     - r05, r07
+     - 425 of 16,296 points on 20,000 random cycles
+     - r16
    * - SRAM power comes from the kit's typical model, and glitch power is not counted.
      - the SRAM column of the Power table is an estimate
-     - r14
+     - r16
    * - The cell count is over the plan, mostly in the binary16 datapath of the factor unit. The outline was fixed at RTL freeze and holds it.
-     - 41,382 cells synthesized against 31,000 planned
-     - r09
+     - 41,579 cells synthesized against 31,000 planned
+     - r16
    * - Coverage leaves the binary16 zero-times-infinity case unreached, and two factor-unit branches that no user count reaches.
      - lines 99.3%, branches 96.1%
-     - r09
-   * - Mutants of the testbench survive, with an argument from reading the RTL but no proof that they change nothing at the ports.
-     - 29 of 30 and 15 of 20 caught
-     - r11
+     - r16
+   * - Mutants of the testbench survive. Three are proved equivalent by their unit alone, and nine rest on arguments from reading the RTL.
+     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20)
+     - r13, r16
+   * - The probes from random power-up states are samples, and they preset the last synchroniser flop, because the simulators clear on the edge of the reset.
+     - RTL 150 of 150, final netlist 11 of 11
+     - r12, r16
 
 Hand-off views
 ==============
 
-``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r09.
+``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +175,7 @@ Constraints
 The SDCs in ``constraints/`` are the source. They count every port budget from the mean clock arrival at the block's registers through the sign-off command's procedures, which the chip's team does not have. The hand-off SDCs are built from them on the routed layout and call SDC commands only:
 
 - The procedure call is replaced by one register's clock pin, given to ``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. The register is the one nearest the mean arrival at both corners, and a comment in the file gives its arrival and the mean at each corner.
-- In r09 that is ``u_output_unit.shifted_saturate[0]$_DFFE_PP_/CLK``, clocked 1.672 ns after ``clk`` at the slow corner (0.87 ps before the mean) and 0.716 ns after it at the fast corner (0.49 ps after the mean). The name is the flat netlist's escaped name and stands in braces.
+- In r16 that is ``g_lane[2].u_mac_lane.product_ii[12]$_DFFE_PP_/CLK``, clocked 1.661 ns after ``clk`` at the slow corner (0.47 ps after the mean) and 0.742 ns after it at the fast corner (0.26 ps after the mean). The name is the flat netlist's escaped name and stands in braces.
 - The reference register can change with every layout, so the hand-off SDCs must come from the same layout as the netlist and SPEF. ``make`` rebuilds them whenever the layout changes.
 - A timer without ``-reference_pin`` can count the budgets from the clock instead by adding the reference's arrival at the corner that it times to every input and output delay.
 - The files keep the block's ``set_driving_cell`` and ``set_load`` and do not set the clock propagated. The chip's own timing session does that, as the sign-off does.
@@ -191,8 +188,8 @@ Timing models
 - Each mode has a model at each corner, and each model is written in a session that loads only its own corner's Liberty. With several corners loaded, a model can carry the slow corner's clock-to-output at the fast corner and hide hold misses at the chip. ``make check-views`` fails unless every fast clock-to-output value lies below the slow one in both modes.
 - The models are written from the hand-off SDC of their mode with its ``set_driving_cell`` lines taken out, because the chip brings its own drivers and the model could otherwise count the driver of ``clk`` into every arc.
 - The timer does not follow the scan flops' internal multiplexer, so both modes' models carry the same arcs: the functional models also check ``scan_in``, and the shift models also check the stream inputs. The chip times each mode with its own model.
-- In the shift models ``scan_in`` has a setup and a hold check and ``scan_out`` a clock-to-output arc on every bit (``make check-views`` holds that). With ``test_mode`` high, ``rst_n`` reaches every flop's reset, so its check rises to 4.06 ns at the slow corner and 1.76 ns at the fast one, against at most 0.02 ns in the functional models.
-- The minimum period of the shift models is the functional one (7.947 ns at the slow corner), because the functional paths between flops are still timed. At the 40 ns shift period it binds nothing.
+- In the shift models ``scan_in`` has a setup and a hold check and ``scan_out`` a clock-to-output arc on every bit (``make check-views`` holds that). With ``test_mode`` high, ``rst_n`` reaches every flop's reset, so its check rises to 4.06 ns at the slow corner and 1.76 ns at the fast one on the layout of run r09, against at most 0.02 ns in the functional models.
+- The minimum period of the shift models is the functional one (7.947 ns at the slow corner on the layout of run r09), because the functional paths between flops are still timed. At the 40 ns shift period it binds nothing.
 - The 5% OCV derates of the constraints are counted into the setup, hold and pulse-width checks and into the minimum period. They are not counted into the clock-to-output arcs, so the chip's own derates apply to those. Clock uncertainty counts only in the minimum period.
 - Early values stand in the timing groups with ``sdf_cond : "1'b1"`` and late values in the others.
 - The clock tree's insertion delay is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. The chip must balance its own registers against it.
