@@ -141,7 +141,7 @@ clock-report: $(FLOW)/10_final.def $(FLOW)/10_final.spef scripts/power/clock_rep
 # from eleven random starts, and every one must pass. POWER_UP_NETLIST sets the last synchroniser flop high at
 # time zero, so that the internal reset falls after it and the asynchronous clears of the cell models act.
 POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11
-POWER_UP_FAULT_BIN := $(POWER_DIR)/power_up_fault/telluride_jd_tb
+NETLIST_POWER_UP_FAULT_BIN := $(POWER_DIR)/power_up_fault/telluride_jd_tb
 
 # edge runs of binary $(1) from seeds $(2), logs in $(3), with the failures as FIGURE $(4)
 define power_up_netlist_runs
@@ -198,7 +198,7 @@ power-report-fault: $(POWER_RESULTS) scripts/power/power_report.tcl tests/cases/
 # The beat count of the RTL's bad input passed here from four starts: without its clear it still counts down at
 # every edge of the port clear, since the output unit's clock runs then. This copy needs no activity, so it is
 # built without SAIF.
-$(POWER_UP_FAULT_BIN): $(POWER_SIM_SOURCES) tests/cases/power_up_post_state_no_clear.awk
+$(NETLIST_POWER_UP_FAULT_BIN): $(POWER_SIM_SOURCES) tests/cases/power_up_post_state_no_clear.awk
 	mkdir -p $(@D)
 	awk -f tests/cases/power_up_post_state_no_clear.awk $(FLOW)/10_final.v > $(@D)/10_final.v
 	! cmp -s $(FLOW)/10_final.v $(@D)/10_final.v
@@ -208,6 +208,6 @@ $(POWER_UP_FAULT_BIN): $(POWER_SIM_SOURCES) tests/cases/power_up_post_state_no_c
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(filter-out $(FLOW)/10_final.v,$(POWER_SIM_SOURCES)) $(@D)/10_final.v \
 		> $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
 
-power-up-states-fault: $(POWER_UP_FAULT_BIN)
-	$(call power_up_netlist_runs,$(POWER_UP_FAULT_BIN),1 2 3 4,$(POWER_DIR)/power_up_fault,power_up_fault_failures); \
+power-up-states-fault: $(NETLIST_POWER_UP_FAULT_BIN)
+	$(call power_up_netlist_runs,$(NETLIST_POWER_UP_FAULT_BIN),1 2 3 4,$(POWER_DIR)/power_up_fault,power_up_fault_failures); \
 	if [ $$failed -eq 0 ]; then echo "the probe passed with the post-processing state uncleared"; exit 1; fi
