@@ -135,3 +135,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 706,068
+   * - r16
+     - make signoff from a clean checkout of 986df0d (whole sign-off SIGNOFF PASS, record written) and signoff run --release (SIGNOFF PASS); own checks up to the power-up probes
+     - +0.429
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 708,082
