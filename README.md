@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout (run r16)](runs/r16_routed.png)
 
-**Release 1.0, from commit 986df0d.** From a clean checkout of that commit, `make signoff` gave `SIGNOFF PASS telluride_jd: 29 passed` and every own check of the project passed, and `signoff run signoff/telluride_jd.toml --release` then passed with nothing open (run r16). Later commits change only this README, the documents and the run records. The outline is the one that 53% utilization gave in run r02 and that the locked limits now hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
+**Status: the sign-off command passes and the release bars hold, but the design is not signed off yet and release 1.0 is not made.** From a clean checkout of commit 986df0d, `make signoff` rebuilt the design and its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, and `signoff run signoff/telluride_jd.toml --release` on that checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (run r16). The project's own checks passed in that run up to the power-up probes, but `make signoff` could not pass as a whole at that commit: the RTL probe's bad-input target ran a binary that it never built, because two make includes used one variable name (fixed in commit 5d1dd93, after which the probe fails on its bad input as it must), and sub-makes repeated the last layout stages (fixed in f2ae937). The design is signed off, and 1.0 released, once one `make signoff` from a clean checkout passes as a whole. The outline is the one that 53% utilization gave in run r02 and that the locked limits now hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
 
 ## Targets
 
@@ -35,7 +35,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | the whole flow, the whole sign-off and the project's own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states), TOTALTIME from a clean checkout (r16) |
+| `make signoff` | the whole flow, the whole sign-off and the project's own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states); about two hours from a clean checkout in r16, where each sub-make repeated the last layout stages (since fixed) |
 | `make` | the whole flow from synthesis through the ECO stage to GDS, the abstract LEF, the stand-alone SDCs and the Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
@@ -62,9 +62,9 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
 
-## Release 1.0
+## Release 1.0 (not made yet)
 
-Release 1.0 is commit 986df0d. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis to the ECO stage and GDS, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release is named by its commit.
+The release candidate is commit 986df0d with the two Makefile fixes above. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis to the ECO stage and GDS, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release will be named by its commit.
 
 `make handoff` builds, checks and collects the views of the release in `build/handoff/`, with a `SHA256SUMS` file:
 
@@ -79,7 +79,7 @@ Release 1.0 is commit 986df0d. It holds the RTL and its testbench, the reference
 | `telluride_jd_func.sdc`, `telluride_jd_shift.sdc` | the constraints of each mode, standing alone, with the port budgets counted from a named register |
 | `telluride_jd_power.rpt` | power at idle, partial and full load from the testbench's activity on the final netlist: total, clock tree, standard cells and SRAMs (SRAM figures estimated) |
 
-The integration notes (`doc/integration.rst`) give the pins, supply stripes, keep-out, clock and reset, test access and weaknesses for the chip's team. What stays open is listed below under Known weaknesses. After the release, commit f2ae937 changed one Makefile rule, so that the sub-makes of `make signoff` no longer repeat the last layout stages; the layout it builds is the same.
+The integration notes (`doc/integration.rst`) give the pins, supply stripes, keep-out, clock and reset, test access and weaknesses for the chip's team. What stays open is listed below under Known weaknesses.
 
 ## Known weaknesses
 
