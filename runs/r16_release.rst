@@ -23,9 +23,9 @@ Verdicts
    * - whole sign-off inside ``make signoff``
      - 41 min (DRC with the extra rules is the longest check)
    * - own checks inside ``make signoff``
-     - OWNTIME
+     - 1 h 52 min, most of it rebuilding gate-level harnesses after the repeated layout stages (see Noticed)
    * - ``make signoff`` in all
-     - TOTALTIME
+     - 2 h 37 min, ending with exit 2 at ``sim-power-up-fault`` (see Noticed)
    * - ``signoff run --release``
      - 21 min (1265 s)
 
@@ -108,11 +108,11 @@ Own checks
    * - ``handoff``
      - every view checked and collected with its sums; power at full, partial and idle load 27.07, 6.10 and 1.77 mW total, clock tree 3.88, 1.95 and 1.37 mW, SRAMs 7.48, 0.29 and 0.00 mW (estimates, typical SRAM model), typical corner, seed 1
    * - ``power-up-states``, ``power-up-states-fault``
-     - PUS
+     - 11 of 11 random starts of the final netlist pass; the bad input (post-processing state without its clear) fails in 3 of 4 starts, as it must
    * - ``sim-power-up``
-     - 150 of 150 random starts pass, with the assertions on (run in the same checkout beside the make chain, with the binary that the chain uses; 92 s)
+     - 150 of 150 random starts pass, with the assertions on, in the make chain and in an earlier call in the same checkout
    * - ``sim-power-up-fault``
-     - PUSF
+     - could not run: it ran the netlist probe's bad-input binary (8 of 10 starts failed, none with the RTL bad input's message), and ``make signoff`` stopped there with exit 2. Fixed after the run (see Noticed)
 
 Noticed
 -------
