@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout (run r16)](runs/r16_routed.png)
 
-**Status: the sign-off command passes and the release bars hold, but the design is not signed off yet and release 1.0 is not made.** From a clean checkout of commit 986df0d, `make signoff` rebuilt the design and its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, and `signoff run signoff/telluride_jd.toml --release` on that checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (run r16). The project's own checks passed in that run up to the power-up probes, but `make signoff` could not pass as a whole at that commit: the RTL probe's bad-input target ran a binary that it never built, because two make includes used one variable name (fixed in commit 5d1dd93, after which the probe fails on its bad input as it must), and sub-makes repeated the last layout stages (fixed in f2ae937). The design is signed off, and 1.0 released, once one `make signoff` from a clean checkout passes as a whole. The outline is the one that 53% utilization gave in run r02 and that the locked limits now hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
+**Status: the sign-off command passes and the release bars hold, but the design is not signed off yet and release 1.0 is not made.** From a clean checkout of commit 986df0d, `make signoff` rebuilt the design and its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, and `signoff run signoff/telluride_jd.toml --release` on that checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (run r16). Every own check of the project then passed in that run except the last, which could not run, so `make signoff` did not pass as a whole at that commit: the RTL probe's bad-input target ran a binary that it never built, because two make includes used one variable name (fixed in commit 5d1dd93, after which the probe fails on its bad input as it must), and sub-makes repeated the last layout stages (fixed in f2ae937). The design is signed off, and 1.0 released, once one `make signoff` from a clean checkout passes as a whole. The outline is the one that 53% utilization gave in run r02 and that the locked limits now hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
 
 ## Targets
 
