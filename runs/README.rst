@@ -143,3 +143,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 708,082
+   * - r17
+     - release 1.0: make signoff from a clean checkout of 1cd0370 (whole sign-off SIGNOFF PASS, every own check passed, exit 0) and signoff run --release (SIGNOFF PASS); layout byte-identical to r16
+     - +0.429
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 708,082
