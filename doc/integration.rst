@@ -110,7 +110,7 @@ The seven SRAMs have no test access. Their wrappers tie every BIST input of the 
 Known weaknesses
 ================
 
-The block is not signed off while the random power-up probes fail (first row). The other rows are known and accepted.
+Each row is known and accepted in release 1.0. The block is signed off in run r17, which rebuilt the layout of r16 bit for bit, so the figures of r16 hold for it.
 
 .. list-table::
    :header-rows: 1
@@ -120,30 +120,30 @@ The block is not signed off while the random power-up probes fail (first row). T
      - run
    * - ``m_soft_tready`` is not registered at its pin (see Port budgets).
      - inside its 3.9 ns input budget
-     - r16
+     - r16, r17
    * - The equivalence of the routed netlist with the RTL rests on random cycles for some compare points in the lanes' multipliers.
      - 425 of 16,296 points on 20,000 random cycles
-     - r16
+     - r16, r17
    * - SRAM power comes from the kit's typical model, and glitch power is not counted.
      - the SRAM column of the Power table is an estimate
-     - r16
+     - r16, r17
    * - The cell count is over the plan, mostly in the binary16 datapath of the factor unit. The outline was fixed at RTL freeze and holds it.
      - 41,579 cells synthesized against 31,000 planned
-     - r16
+     - r16, r17
    * - Coverage leaves the binary16 zero-times-infinity case unreached, and two factor-unit branches that no user count reaches.
      - lines 99.3%, branches 96.1%
-     - r16
+     - r16, r17
    * - Mutants of the testbench survive. Three are proved equivalent by their unit alone, and nine rest on arguments from reading the RTL.
      - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20)
-     - r13, r16
+     - r13, r16, r17
    * - The probes from random power-up states are samples, and they preset the last synchroniser flop, because the simulators clear on the edge of the reset.
      - RTL 150 of 150, final netlist 11 of 11
-     - r12, r16
+     - r12, r16, r17
 
 Hand-off views
 ==============
 
-``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16.
+``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16, which the release run r17 rebuilt bit for bit.
 
 .. list-table::
    :header-rows: 1

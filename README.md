@@ -2,31 +2,31 @@
 
 Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a base station. For each uplink slot it buffers the samples of eight receive antennas, takes the combined code-and-channel responses of up to eight users, and returns 8-bit soft decisions for every active user. It runs on one 115 MHz clock and is laid out flat on IHP SG13G2 with seven single-port SRAMs, four complex multiply-accumulate lanes and a binary16 Cholesky and substitution unit.
 
-![Routed layout (run r16)](runs/r16_routed.png)
+![Routed layout (run r17, release 1.0)](runs/r17_routed.png)
 
-**Status: the sign-off command passes and the release bars hold, but the design is not signed off yet and release 1.0 is not made.** From a clean checkout of commit 986df0d, `make signoff` rebuilt the design and its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, and `signoff run signoff/telluride_jd.toml --release` on that checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (run r16). Every own check of the project then passed in that run except the last, which could not run, so `make signoff` did not pass as a whole at that commit: the RTL probe's bad-input target ran a binary that it never built, because two make includes used one variable name (fixed in commit 5d1dd93, after which the probe fails on its bad input as it must), and sub-makes repeated the last layout stages (fixed in f2ae937). The design is signed off, and 1.0 released, once one `make signoff` from a clean checkout passes as a whole. The outline is the one that 53% utilization gave in run r02 and that the locked limits now hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
+**Status: signed off; release 1.0 is made from commit 1cd0370.** From a clean checkout of that commit with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
 
 ## Targets
 
-All figures are from run r16 unless the run column says otherwise.
+All figures are from the release run r17 unless the run column says otherwise; r17 rebuilt the layout of r16 bit for bit, so r16 gave the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, 115 MHz, slow corner, 5% OCV | slack >= 0 | +0.429 ns (func), +26.146 ns (shift), TNS 0 | r16 |
-| hold, slow and fast | slack >= 0 | +0.263 ns slow, +0.104 ns fast | r16 |
-| port budgets (in 3.9 / 3.5 ns, out 4.4 ns) | as the limits | met, port skew 0.115 ns | r16 |
-| slot time, eight users | at most 40,000 cycles | 36,628 cycles | r16 (testbench workload) |
-| diagonal step | at most 10 cycles | 5 cycles | r16 (factor-unit bench) |
-| idle standard-cell power | at most 15% of full load | 9.0% (1.77 of 19.58 mW) | r16 (seed 1) |
-| partial load, users 3 and 6 | at most 45% of full load | 22.5% (6.10 of 27.07 mW, SRAMs estimated) | r16 (seed 1) |
-| flops behind clock gates | at least 90% | 98.4% (4,721 of 4,799) | r16 |
-| static IR drop per rail | at most 3% | 0.064% (0.77 mV, the block's own share) | r16 |
-| DC electromigration | within the technology LEF | worst 0.111 of the limit | r16 |
-| coverage, lines and branches | at least 90% | 99.3%, 96.1% | r16 |
-| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 (seed 2: 28 of 30, 17 of 20, r13) | r16 |
-| cells | planned 31,000 | 41,579 synthesized, 48,779 placed | r16 |
-| utilization at the floorplan | 53% | 53.2%, 55.2% after routing | r16 |
-| DRC, LVS, router markers | none | 0, clean, 0 | r16 |
+| setup, 115 MHz, slow corner, 5% OCV | slack >= 0 | +0.429 ns (func), +26.146 ns (shift), TNS 0 | r17 |
+| hold, slow and fast | slack >= 0 | +0.263 ns slow, +0.104 ns fast | r17 |
+| port budgets (in 3.9 / 3.5 ns, out 4.4 ns) | as the limits | met, port skew 0.115 ns | r17 |
+| slot time, eight users | at most 40,000 cycles | 36,628 cycles | r17 (testbench workload) |
+| diagonal step | at most 10 cycles | 5 cycles | r17 (factor-unit bench) |
+| idle standard-cell power | at most 15% of full load | 9.0% (1.77 of 19.58 mW) | r17 (seed 1) |
+| partial load, users 3 and 6 | at most 45% of full load | 22.5% (6.10 of 27.07 mW, SRAMs estimated) | r17 (seed 1) |
+| flops behind clock gates | at least 90% | 98.4% (4,721 of 4,799) | r17 |
+| static IR drop per rail | at most 3% | 0.064% (0.77 mV, the block's own share) | r17 |
+| DC electromigration | within the technology LEF | worst 0.111 of the limit | r17 |
+| coverage, lines and branches | at least 90% | 99.3%, 96.1% | r17 |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 (seed 2: 28 of 30, 17 of 20, r13) | r17 |
+| cells | planned 31,000 | 41,579 synthesized, 48,779 placed | r17 |
+| utilization at the floorplan | 53% | 53.2%, 55.2% after routing | r17 |
+| DRC, LVS, router markers | none | 0, clean, 0 | r17 |
 
 ## Using it
 
@@ -35,7 +35,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | the whole flow, the whole sign-off and the project's own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states); about two hours from a clean checkout in r16, where each sub-make repeated the last layout stages (since fixed) |
+| `make signoff` | the whole flow, the whole sign-off and the project's own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states); 2 h 42 min from a clean checkout in r17, where the release run shared the cores for 24 minutes |
 | `make` | the whole flow from synthesis through the ECO stage to GDS, the abstract LEF, the stand-alone SDCs and the Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
@@ -43,7 +43,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | `make sim`, `make sim-four-state` | the twelve testbench runs in the two-state and the four-state simulator |
 | `make sim-power-up`, `make sim-power-up-fault` | the edge run from 150 random power-up states with the assertions on, and the same probe on an RTL copy without the reset of the output beat count, which must fail |
 | `make power-up-states`, `make power-up-states-fault` | the gate-level edge run of the final netlist from 11 random power-up states, and the same on a netlist copy whose post-processing state flops lose their clear, which must fail |
-| `signoff run signoff/telluride_jd.toml` | the whole sign-off on the last layout, 21 to 41 minutes (r16); `--release` applies the release bars |
+| `signoff run signoff/telluride_jd.toml` | the whole sign-off on the last layout, 21 to 48 minutes (r16, r17); `--release` applies the release bars and leaves out the kit's extra DRC rules at this size (24 minutes in r17) |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -62,9 +62,9 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run |
 
-## Release 1.0 (not made yet)
+## Release 1.0
 
-The release candidate is commit 986df0d with the two Makefile fixes above. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis to the ECO stage and GDS, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release will be named by its commit.
+Release 1.0 is commit 1cd0370, signed off in run r17 (`runs/r17_release.rst`): from a clean checkout of it, `make signoff` passed as a whole with `SIGNOFF PASS telluride_jd: 29 passed` and exit 0, and `signoff run signoff/telluride_jd.toml --release` gave `SIGNOFF PASS telluride_jd: 30 passed`. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis through the ECO stage to GDS and the hand-off views, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release is named by its commit and no `v1.0` tag was made. Commits after 1cd0370 change only documents: the README, the run records, the integration notes' text, and the generated tables of the integration notes as the release run wrote them (naming r17).
 
 `make handoff` builds, checks and collects the views of the release in `build/handoff/`, with a `SHA256SUMS` file:
 
@@ -79,14 +79,14 @@ The release candidate is commit 986df0d with the two Makefile fixes above. It ho
 | `telluride_jd_func.sdc`, `telluride_jd_shift.sdc` | the constraints of each mode, standing alone, with the port budgets counted from a named register |
 | `telluride_jd_power.rpt` | power at idle, partial and full load from the testbench's activity on the final netlist: total, clock tree, standard cells and SRAMs (SRAM figures estimated) |
 
-The integration notes (`doc/integration.rst`) give the pins, supply stripes, keep-out, clock and reset, test access and weaknesses for the chip's team. What stays open is listed below under Known weaknesses.
+The integration notes (`doc/integration.rst`) give the pins, supply stripes, keep-out, clock and reset, test access and weaknesses for the chip's team. What stays open in 1.0 is every item under Known weaknesses below, the nine mutant survivors without a proof first among them.
 
 ## Known weaknesses
 
-- The block has 41,579 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r16). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept (r01). Five and six lanes are not implemented.
-- Mutants: the default draw leaves 2 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r13, r16). Three of the twelve are proved equivalent by their unit alone (`make mutant-proofs`): the sequencer's slot gate forced open, the factor unit's redundant clear of `fetch` and its `flight_valid` without reset. The other nine, clock-gate enables forced on, flops without reset, a stale read item, a chip-word bit that only filter steps read and a release seen one cycle late, rest on arguments from reading the RTL, because the equivalence checker decides nothing yet at the level of the block, where eight of them need their surroundings. The sign-off keeps a mutant with a reason only for a whole module, so the proved ones still count as survivors.
+- The block has 41,579 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r16, r17). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept (r01). Five and six lanes are not implemented.
+- Mutants: the default draw leaves 2 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r13, r16, r17). Three of the twelve are proved equivalent by their unit alone (`make mutant-proofs`): the sequencer's slot gate forced open, the factor unit's redundant clear of `fetch` and its `flight_valid` without reset. The other nine, clock-gate enables forced on, flops without reset, a stale read item, a chip-word bit that only filter steps read and a release seen one cycle late, rest on arguments from reading the RTL, because the equivalence checker decides nothing yet at the level of the block, where eight of them need their surroundings. The sign-off keeps a mutant with a reason only for a whole module, so the proved ones still count as survivors.
 - The probes from random power-up states sample 150 RTL starts and 11 netlist starts, and they preset the last synchroniser flop, because the simulators clear flops on the edge of the reset and not on its level (specification, Verification).
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
-- The equivalence of the routed netlist rests on random cycles for 425 compare points in the lanes' multipliers (r16). Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
-- The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, so their port slacks lie within 0.5 ps of the source constraints' (r16).
+- The equivalence of the routed netlist rests on random cycles for 425 compare points in the lanes' multipliers (r16, r17). Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
+- The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, so their port slacks lie within 0.5 ps of the source constraints' (r16, r17).
