@@ -359,3 +359,7 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# RELEASE 1.1
+include tools/eco.mk
+include mk/mmse.mk

@@ -1,0 +1,498 @@
+source flow/settings.tcl
+
+foreach lib [concat $slow_libs $fast_libs] { read_liberty $lib }
+read_db $::env(ECO_START_ODB)
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set_propagated_clock [all_clocks]
+read_extracted $::env(ECO_START_STEM)
+report_stage loading_before
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set touched_nets {}
+set removed_cells {}
+
+proc touch {net reason} {
+    if {$net ne "NULL" && ![string match loading_eco.* [$net getName]]} { dict lappend ::touched_nets [$net getName] $reason }
+}
+
+# RELEASE 1.0 CELLS
+# Every cell of the routed layout is recorded with its master and place, and stays locked while the added
+# cells are legalised.
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# REGISTERS BY RTL NAME
+# The netlist names a register by its RTL name and a suffix for its kind, which the added logic does not need.
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\$_[A-Z0-9_]+$} [$inst getName] -> base]} { dict set registers [string map {\\ {}} $base] $inst }
+}
+
+proc register_net {name pin} {
+    if {![dict exists $::registers $name]} { error "eco: no register $name in the 1.0 netlist" }
+    set net [[[dict get $::registers $name] findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "eco: $name has nothing on $pin" }
+    return $net
+}
+
+# PORTS OF THE ADDED LOGIC
+# Each input of the added logic is a 1.0 net, found through the register that drives or reads it.
+set inputs {}
+dict set inputs clk_received [register_net u_config_decoder.received_scale\[0\] CLK]
+dict set inputs clk_active [register_net u_config_decoder.active_scale\[0\] CLK]
+dict set inputs rst_n [register_net u_config_decoder.received_scale\[0\] RESET_B]
+for {set bit 0} {$bit < 32} {incr bit} {
+    dict set inputs config_word\[$bit\] [register_net u_response_ingress.config_word\[$bit\] Q]
+    dict set inputs write_data_in\[$bit\] [register_net u_lane_feed.work_write_data\[$bit\] D]
+}
+for {set bit 26} {$bit < 32} {incr bit} {
+    dict set inputs beat_word\[$bit\] [register_net u_response_ingress.config_word\[$bit\] D]
+}
+dict set inputs pin_last [register_net u_response_ingress.u_skid.pin_data\[32\] Q]
+dict set inputs skid_last [register_net u_response_ingress.u_skid.skid_data\[32\] Q]
+dict set inputs skid_valid [register_net u_response_ingress.u_skid.skid_valid Q]
+for {set lane 0} {$lane < 4} {incr lane} {
+    for {set bit 0} {$bit < 32} {incr bit} {
+        dict set inputs lane_result_i\[[expr {32 * $lane + $bit}]\] [register_net g_lane\[$lane\].u_mac_lane.result_i\[$bit\] Q]
+    }
+    dict set inputs lane_result_valid\[$lane\] [register_net g_lane\[$lane\].u_mac_lane.result_valid Q]
+    dict set inputs pending\[$lane\] [register_net u_lane_feed.pending\[$lane\] Q]
+}
+foreach {port width register} {
+    result_kind 2 u_lane_feed.result_kind
+    result_pass 2 u_lane_feed.result_pass
+    result_reference 3 u_lane_feed.result_reference
+    antenna 3 u_lane_feed.antenna
+    tap 5 u_lane_feed.tap
+    issue_kind 2 u_lane_feed.issue_kind
+} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        dict set inputs $port\[$bit\] [register_net $register\[$bit\] Q]
+    }
+}
+foreach {port register} {
+    write_second u_lane_feed.write_second
+    step_valid u_sequencer.step_valid
+    step_first u_sequencer.step_first
+    busy u_lane_feed.busy
+    issue_double u_lane_feed.issue_double
+    second u_lane_feed.second
+} {
+    dict set inputs $port [register_net $register Q]
+}
+for {set bit 13} {$bit < 32} {incr bit} {
+    dict set inputs collected_in\[$bit\] [register_net u_lane_feed.collected\[$bit\] D]
+}
+
+# Each output replaces the net on a 1.0 pin. The word 0 check of the response port has no register of its own:
+# its term of TLAST and the reserved bits is the output of one gate, which the 1.0 netlist names.
+set word0_gate [$block findInst {u_response_ingress._336_}]
+if {$word0_gate eq "NULL" || [[$word0_gate getMaster] getName] ne "sg13g2_and4_1"} {
+    error "eco: the word 0 gate of the 1.0 netlist is not where it was"
+}
+set outputs {}
+dict set outputs received_error [list [[dict get $registers u_config_decoder.received_error] findITerm D]]
+set word0_net [[$word0_gate findITerm X] getNet]
+dict set outputs last_word0_clean [lsearch -all -inline -not [$word0_net getITerms] [$word0_gate findITerm X]]
+for {set bit 0} {$bit < 32} {incr bit} {
+    dict set outputs write_data\[$bit\] [list [[dict get $registers u_lane_feed.work_write_data\[$bit\]] findITerm D]]
+}
+for {set bit 13} {$bit < 32} {incr bit} {
+    dict set outputs collected\[$bit\] [list [[dict get $registers u_lane_feed.collected\[$bit\]] findITerm D]]
+}
+
+# ADDED CELLS
+# The synthesised netlist of the added logic is read as a list of gates. Its registers join the decoder under
+# their RTL names and become scan flops; every other gate and net is named under loading_eco.
+set file [open $::env(ECO_NETLIST)]
+set text [read $file]
+close $file
+regsub -all {/\*.*?\*/} $text {} text
+set gates [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text]
+
+# The database keeps the brackets of a bit select escaped in a flat name.
+proc escape {name} { string map {[ \\[ ] \\]} $name }
+proc clean {name} { string trim [string trimleft [string trim $name] \\] }
+
+set nets {}
+proc eco_net {name} {
+    global block inputs nets
+    if {[dict exists $inputs $name]} { return [dict get $inputs $name] }
+    if {![dict exists $nets $name]} {
+        dict set nets $name [odb::dbNet_create $block [escape "loading_eco.$name"]]
+    }
+    return [dict get $nets $name]
+}
+
+set added {}
+set new_flops {}
+set scan_master [$db findMaster $scan_flop]
+foreach {all master name pins} $gates {
+    set name [clean $name]
+    if {$master eq $plain_flop} {
+        regexp {^(.*)\$_[A-Z0-9_]+$} $name -> base
+        set inst [odb::dbInst_create $block $scan_master [escape "u_config_decoder.$base\$_DFF_PP0_"]]
+        lappend new_flops $inst
+    } else {
+        set inst [odb::dbInst_create $block [$db findMaster $master] [escape "loading_eco.$name"]]
+    }
+    if {$inst eq "NULL"} { error "eco: could not add $master $name" }
+    lappend added $inst
+    foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+        set net [clean $net]
+        if {$net eq ""} continue
+        if {[regexp {^1'b[01]$} $net]} { error "eco: constant on $name/$pin" }
+        set target [eco_net $net]
+        [$inst findITerm $pin] connect $target
+        if {[dict exists $inputs $net] && $net ni {clk_received clk_active rst_n}} { touch $target "new load" }
+    }
+}
+
+proc sequential {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master] || [$inst isBlock]}
+}
+
+# Registers and clock gates whose input logic passes the given gate.
+proc registers_after {gate} {
+    set found {}
+    set visited [dict create [$gate getName] 1]
+    set frontier [list $gate]
+    while {[llength $frontier] > 0} {
+        set inst [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set next [$load getInst]
+                if {[dict exists $visited [$next getName]]} continue
+                dict set visited [$next getName] 1
+                if {[sequential $next]} { lappend found [$next getName] } else { lappend frontier $next }
+            }
+        }
+    }
+    return $found
+}
+
+# REWIRED PINS
+# The 1.0 pins that the added logic now drives leave their old nets, which keep their other loads.
+set released {}
+set touched_registers {}
+dict for {port iterms} $outputs {
+    set target [dict get $nets $port]
+    foreach iterm $iterms {
+        set old [$iterm getNet]
+        touch $old "load moved to the added logic"
+        if {[sequential [$iterm getInst]]} {
+            dict lappend touched_registers [[$iterm getInst] getName] "input from the added logic"
+        } else {
+            foreach register [registers_after [$iterm getInst]] {
+                dict lappend touched_registers $register "logic through [[$iterm getInst] getName]"
+            }
+        }
+        $iterm disconnect
+        $iterm connect $target
+        lappend released $old
+    }
+}
+
+# Gates that fed only the released pins go, back to the first gate that still has another load.
+while {[llength $released] > 0} {
+    set net [lindex $released 0]
+    set released [lrange $released 1 end]
+    if {[llength [$net getBTerms]] > 0} continue
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || $driver eq "NULL" || [sequential $driver]} continue
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend released [$iterm getNet]
+            touch [$iterm getNet] "load removed"
+        }
+    }
+    lappend removed_cells "[$driver getName] [[$driver getMaster] getName]"
+    dict unset touched_nets [$net getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+puts "eco: [llength $added] cells added, [llength $new_flops] of them scan flops, [llength $removed_cells] 1.0 cells removed"
+
+# PLACEMENT
+# Each added cell starts at the mean place of the pins it connects to, then the added cells are legalised around
+# the locked 1.0 cells.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set place {}
+foreach inst $added { dict set place [$inst getName] {} }
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $added {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[string match *CLK [[$iterm getMTerm] getName]] || [$iterm getMTerm] eq [[$inst getMaster] findMTerm RESET_B]} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                set name [$neighbour getName]
+                if {[dict exists $place $name]} {
+                    set at [dict get $place $name]
+                    if {$at eq {}} continue
+                } else {
+                    set at [centre $neighbour]
+                }
+                incr sum_x [lindex $at 0]
+                incr sum_y [lindex $at 1]
+                incr count
+            }
+        }
+        if {$count > 0} { dict set place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+}
+foreach inst $added {
+    set at [dict get $place [$inst getName]]
+    if {$at eq {}} { error "eco: [$inst getName] connects to nothing placed" }
+    $inst setLocation {*}$at
+    $inst setPlacementStatus PLACED
+}
+
+proc lock_release {status} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::placed $name]} continue
+        set was [lindex [dict get $::placed $name] 2]
+        if {$was ne "PLACED"} continue
+        $inst setPlacementStatus [expr {$status eq "locked" ? "LOCKED" : "PLACED"}]
+    }
+}
+lock_release locked
+detailed_placement
+check_placement -verbose
+
+# CLOCK AND RESET OF THE ADDED FLOPS
+# Each added flop takes the leaf of its clock gate's tree nearest to it that has fewer than eight sinks, and the
+# reset net of the nearest decoder register, so that no 1.0 leaf or reset net gains many loads.
+proc clock_leaves {net} {
+    while {1} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} { error "eco: clock net [$net getName] has no driver" }
+        if {[string match *lgcp* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    set leaves {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} {
+                lappend frontier [[$inst findITerm Y] getNet]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend frontier [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$sinks > 0} { lappend leaves $net }
+    }
+    return $leaves
+}
+proc clock_sinks {net} {
+    llength [lsearch -all [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] CLK]
+}
+proc net_driver_centre {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] } }
+}
+set decoder_flops {}
+dict for {name inst} $registers {
+    if {[string match u_config_decoder.* $name] && [$inst findITerm RESET_B] ne "NULL"} { lappend decoder_flops $inst }
+}
+foreach flop $new_flops {
+    lassign [centre $flop] x y
+    set clock [$flop findITerm CLK]
+    set best {}
+    foreach leaf [clock_leaves [$clock getNet]] {
+        lassign [net_driver_centre $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y) + ([clock_sinks $leaf] >= 8 ? 1000000000 : 0)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    $clock disconnect
+    $clock connect [lindex $best 1]
+    set best {}
+    foreach register $decoder_flops {
+        lassign [centre $register] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance [[$register findITerm RESET_B] getNet]] }
+    }
+    set reset [$flop findITerm RESET_B]
+    $reset disconnect
+    $reset connect [lindex $best 1]
+}
+
+# SCAN CHAINS
+# Each chain is walked from its scan input through scan data pins, buffers and inverters.
+proc chain_members {net} {
+    set members {}
+    while {1} {
+        set next "NULL"
+        set frontier [list $net]
+        while {[llength $frontier] > 0 && $next eq "NULL"} {
+            set current [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} { set next $inst; break }
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                    lappend frontier [[$inst findITerm X] getNet]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend frontier [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {$next eq "NULL"} break
+        lappend members $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return $members
+}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chains [chain_members [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+}
+puts "eco: 1.0 chain lengths [lmap members $chains { llength $members }]"
+
+# Each added flop joins the chain that is shortest after the flops already given, choosing among the shortest the
+# chain with a member nearest to it. It goes behind that member, where the member's output drives the next scan
+# data pin directly, so no hold buffer of 1.0 is cut out. The new flop's scan enable comes from the same net.
+set lengths [lmap members $chains { llength $members }]
+set spliced 0
+foreach flop $new_flops {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    lassign [centre $flop] x y
+    set best {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        if {[lindex $lengths $chain] != $shortest} continue
+        set members [lindex $chains $chain]
+        for {set index 0} {$index < [llength $members] - 1} {incr index} {
+            set member [lindex $members $index]
+            set next [lindex $members [expr {$index + 1}]]
+            set link [[$member findITerm Q] getNet]
+            if {[[$next findITerm SCD] getNet] ne $link} continue
+            lassign [centre $member] mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $chain $index] }
+        }
+    }
+    lassign $best distance chain index
+    set members [lindex $chains $chain]
+    set member [lindex $members $index]
+    set next [lindex $members [expr {$index + 1}]]
+    set link [[$member findITerm Q] getNet]
+    [$flop findITerm SCD] connect $link
+    [$flop findITerm SCE] connect [[$member findITerm SCE] getNet]
+    [$next findITerm SCD] disconnect
+    [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+    if {[dict exists $placed [$next getName]]} { dict lappend touched_registers [$next getName] "scan data from [$flop getName]" }
+    touch $link "scan data of [$flop getName]"
+    touch [[$member findITerm SCE] getNet] "scan enable of [$flop getName]"
+    lset chains $chain [linsert $members [expr {$index + 1}] $flop]
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+    incr spliced
+}
+foreach iterm [concat [lmap flop $new_flops { $flop findITerm CLK }] [lmap flop $new_flops { $flop findITerm RESET_B }]] {
+    touch [$iterm getNet] "new sink"
+}
+puts "eco: chain lengths after [lmap members $chains { llength $members }]"
+
+# REPAIR
+# Only the added cells and the nets that the change touched may be sized or buffered.
+set added_names [lmap inst $added { $inst getName }]
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $added { unset_dont_touch [get_cells -quiet [$inst getName]] }
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match loading_eco.* $name] || [dict exists $touched_nets $name]} {
+        if {[$net getSigType] eq "CLOCK"} continue
+        unset_dont_touch [get_nets -quiet $name]
+    }
+}
+repair_slew
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+lock_release placed
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+# CHANGED CELLS
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} { lappend changed_cells "$name added [[$inst getMaster] getName]"; continue }
+    lassign [dict get $placed $name] master location
+    if {$master ne [[$inst getMaster] getName]} { lappend changed_cells "$name resized $master [[$inst getMaster] getName]" }
+    if {$location ne [$inst getLocation]} { lappend changed_cells "$name moved" }
+}
+
+# REROUTE
+# Every net on an added cell, and every 1.0 net that gained or lost a pin, loses its wires and is routed again.
+set reroute {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] && [lindex [dict get $placed [$inst getName]] 0] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+    }
+}
+dict for {name reasons} $touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set reroute $name $net }
+}
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $reroute] nets rerouted"
+global_route -end_incremental -congestion_report_file $build/loading_congestion.rpt
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build/loading_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $build/loading_antennas.rpt
+
+write_db $build/9_eco.odb
+write_def $build/9_eco.def
+
+# TOUCHED 1.0 CELLS AND NETS
+set list [open $build/loading_touched.txt w]
+foreach line $removed_cells { puts $list "cell removed $line" }
+foreach line $changed_cells { if {![string match *added* $line]} { puts $list "cell $line" } }
+dict for {name reasons} $touched_registers { puts $list "register [string map {\\ {}} $name] [lsort -unique $reasons]" }
+foreach inst $new_flops { puts $list "register [string map {\\ {}} [$inst getName]] added, a clock sink of [[[$inst findITerm CLK] getNet] getName]" }
+dict for {name reasons} $touched_nets { puts $list "net $name [lsort -unique $reasons]" }
+foreach name [lsort [dict keys $reroute]] { puts $list "rerouted $name" }
+close $list
+puts "eco: [llength $changed_cells] cells added or changed, list in $build/loading_touched.txt"

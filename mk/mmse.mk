@@ -1,0 +1,97 @@
+# RELEASE 1.1: DIAGONAL LOADING AS AN ECO ON THE 1.0 LAYOUT
+# The 1.0 sources stay as they are. The patch in eco/ is applied to a copy of them, which the ECO's synthesis,
+# testbench and sign-off read, and the ECO stage changes the routed 1.0 database.
+MMSE := build/mmse
+MMSE_SOURCE := $(MMSE)/src
+MMSE_STAMPS := $(MMSE)/stamps
+MMSE_PATCH := eco/loading.patch
+MMSE_COPIED := $(RTL) $(RTL_INCLUDES) $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
+MMSE_RTL = $(sort $(wildcard $(MMSE_SOURCE)/rtl/*.sv))
+
+.PHONY: mmse-source mmse-synth mmse-layout mmse-views mmse-signoff
+
+$(MMSE_STAMPS)/source.sum: $(MMSE_COPIED) $(MMSE_PATCH) FORCE
+	$(stamp)
+$(MMSE_STAMPS)/synth.sum: $(MMSE_SOURCE)/patched constraints/func.sdc tools/synth.tcl tools/eco.mk FORCE
+	$(stamp)
+$(MMSE_STAMPS)/loading_logic.sum: eco/loading_logic.sv eco/loading_logic.sdc tools/eco_synth.tcl tools/eco.mk FORCE
+	$(stamp)
+$(MMSE_STAMPS)/eco.sum: $(FINAL_ODB) $(FLOW)/9_eco_max.spef $(FLOW)/9_eco_min.spef $(MMSE)/loading_logic.v \
+		eco/loading.tcl $(ROUTE_INPUTS) FORCE
+	$(stamp)
+$(MMSE_STAMPS)/extract.sum: $(MMSE)/9_eco.def flow/extract.tcl $(FLOW_SETTINGS) FORCE
+	$(stamp)
+$(MMSE_STAMPS)/final.sum: $(MMSE)/9_eco.odb $(MMSE)/9_eco_max.spef $(MMSE)/9_eco_min.spef flow/final.tcl \
+		$(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+# PATCHED COPY
+mmse-source: $(MMSE_SOURCE)/patched
+
+$(MMSE_SOURCE)/patched: $(MMSE_STAMPS)/source.sum
+	rm -rf $(MMSE_SOURCE)
+	mkdir -p $(MMSE_SOURCE)
+	cp -r rtl model tb $(MMSE_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(MMSE_SOURCE) < $(MMSE_PATCH)
+	touch $@
+
+# SYNTHESIS
+# The patched RTL for the sign-off's equivalence, and the added logic alone for the ECO stage.
+mmse-synth: $(MMSE)/synth.v
+
+$(MMSE)/synth.v: $(MMSE_STAMPS)/synth.sum
+	@mkdir -p $(MMSE)/logs
+	rm -rf $(MMSE)/hints
+	SECONDS=0; $(SYNTHESIZE_MMSE) $(MMSE) constraints/func.sdc $(MMSE_RTL) > $(MMSE)/logs/synth.log 2>&1 || \
+		{ tail -20 $(MMSE)/logs/synth.log; exit 1; }; echo "synth $$SECONDS s" >> $(MMSE)/logs/times.txt
+	cat $(MMSE)/synth_units.txt
+
+$(MMSE)/loading_logic.v: $(MMSE_STAMPS)/loading_logic.sum
+	@mkdir -p $(MMSE)/logs
+	$(SYNTHESIZE_LOADING) $@ eco/loading_logic.sdc loading_logic eco/loading_logic.sv \
+		> $(MMSE)/logs/loading_logic.log 2>&1 || { tail -20 $(MMSE)/logs/loading_logic.log; exit 1; }
+	grep -A3 'cells$$' $(MMSE)/logs/loading_logic.log | head -2
+
+# ECO STAGE
+# The added logic is placed and routed into the routed 1.0 database, which the stage reads and never writes.
+mmse-layout: $(MMSE)/final.gds $(MMSE)/final.def $(MMSE)/10_final.png
+
+$(MMSE)/9_eco.odb $(MMSE)/9_eco.def &: $(MMSE_STAMPS)/eco.sum
+	@mkdir -p $(MMSE)/logs
+	SECONDS=0; FLOW_BUILD=$(MMSE) ECO_START_ODB=$(FINAL_ODB) ECO_START_STEM=$(FLOW)/9_eco \
+		ECO_NETLIST=$(MMSE)/loading_logic.v $(LAYOUT) eco/loading.tcl > $(MMSE)/logs/eco.log 2>&1 || \
+		{ tail -20 $(MMSE)/logs/eco.log; exit 1; }; echo "eco $$SECONDS s" >> $(MMSE)/logs/times.txt
+	grep '^eco:' $(MMSE)/logs/eco.log
+
+$(MMSE)/9_eco.spef $(MMSE)/9_eco_max.spef $(MMSE)/9_eco_min.spef &: $(MMSE_STAMPS)/extract.sum
+	SECONDS=0; EXTRACT_DEF=$(MMSE)/9_eco.def EXTRACT_STEM=$(MMSE)/9_eco openroad -no_init -exit flow/extract.tcl \
+		> $(MMSE)/logs/extract.log 2>&1 || { tail -20 $(MMSE)/logs/extract.log; exit 1; }; \
+		echo "extract $$SECONDS s" >> $(MMSE)/logs/times.txt
+	grep '^extract:' $(MMSE)/logs/extract.log
+
+$(MMSE)/10_final.odb $(MMSE)/10_final.def $(MMSE)/10_final.v &: $(MMSE_STAMPS)/final.sum
+	SECONDS=0; FLOW_BUILD=$(MMSE) $(LAYOUT) flow/final.tcl > $(MMSE)/logs/final.log 2>&1 || \
+		{ tail -20 $(MMSE)/logs/final.log; exit 1; }; echo "final $$SECONDS s" >> $(MMSE)/logs/times.txt
+	cat $(MMSE)/final_summary.rpt
+
+$(MMSE)/10_final%spef: $(MMSE)/9_eco%spef
+	cp $< $@
+
+$(MMSE)/final.def: $(MMSE)/10_final.def
+	cp $< $@
+
+$(MMSE)/final.gds: $(MMSE)/10_final.def flow/gds.py
+	SECONDS=0; klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd design=$< -rd output=$@ \
+		-r flow/gds.py > $(MMSE)/logs/gds.log 2>&1 || { tail -20 $(MMSE)/logs/gds.log; exit 1; }; \
+		echo "gds $$SECONDS s" >> $(MMSE)/logs/times.txt
+	grep '^gds:' $(MMSE)/logs/gds.log
+
+$(MMSE)/10_final.png: $(MMSE)/10_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(MMSE)/logs/picture.log 2>&1
+	test -s $@
+
+# SIGN-OFF
+mmse-signoff: mmse-layout $(MMSE)/synth.v
+	signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
