@@ -2,7 +2,11 @@
 Telluride-JD interface
 =======================
 
-Telluride-JD has three AXI4-Stream ports, all synchronous to ``clk``: samples in, responses with their configuration in, and soft decisions out. Every input is registered at its pin, every output leaves a register, and every ready comes from a register (a skid buffer), so a beat is transferred in each cycle in which valid and ready are both high.
+Telluride-JD has three AXI4-Stream ports, all synchronous to ``clk``: samples in, responses with their configuration in, and soft decisions out. A beat is transferred in each cycle in which valid and ready are both high. Every output leaves a register. The inputs of the sample and response ports are registered at their pins, and their TREADY comes from a register (a skid buffer).
+
+``m_soft_tready`` is not registered at its pin. It is used at the clock edge at which it is sampled, because a beat taken at an edge must be replaced at that same edge for the stream to carry a beat every cycle. At that edge, with ``m_soft_tvalid``, it decides whether the output register loads the next beat from the output unit's buffer, and so whether that beat leaves the buffer.
+
+This is the interface of release 1.1. It differs from release 1.0 in configuration word 0 alone (sections Configuration words and Malformed streams).
 
 Ports
 =====
@@ -116,7 +120,15 @@ Configuration words
      - slot number, carried to the output's TUSER
      - 0 to 15
    * - 0
-     - 31..18
+     - 25..18
+     - loading mantissa m, unsigned
+     - 0 to 255
+   * - 0
+     - 30..26
+     - loading exponent e, unsigned
+     - 0 to 18
+   * - 0
+     - 31
      - reserved
      - 0
    * - 1
@@ -124,7 +136,9 @@ Configuration words
      - code of user u, carried to the output's TUSER
      - 0 to 15
 
-K is the number of ones in the mask. The configuration is latched with its slot and travels with it, so the slot's own user count, codes and scale apply to every one of its output beats, whatever slot follows.
+K is the number of ones in the mask. The loading is L = m * 2^e. The specification gives its use (section Correlation blocks) and what m = 0 gives (section Release 1.0). In release 1.0 bits 31..18 were all reserved.
+
+The configuration is latched with its slot and travels with it, so the slot's own user count, codes, scale and loading apply to every one of its output beats, whatever slot follows.
 
 A slot whose enable is 0 is sent in full on both streams, its 5,632 sample beats and its 2 + 248 K response beats, and is paired like any other. It is not processed and gives no output beat.
 
@@ -161,7 +175,7 @@ The numbers are compared when processing could otherwise start, that is once bot
      - correlation, factor, first matched filter, first half's transform, substitution and output reads, copy, second half's transform, substitution and output reads. The copy starts only after the first half's output reads end, and the next slot's correlation only after the second half's, however long the output stream is held
    * - configuration
      - received copy, active copy
-     - the received copy is written by the response ingress and moved to the active copy when its slot starts. The output unit reads the active copy
+     - the received copy is written by the response ingress as words 0 and 1 arrive, m and e with word 0, and is moved to the active copy when its slot starts. The active copy holds the loading as L, formed from m and e at that move. The output unit reads the active copy
 
 Because TREADY comes from a register, it is still high in the cycle after a slot's last beat. A beat transferred in that cycle is held in the port's skid buffer and is taken as the next beat of the stream, under the rules below, once the port reopens.
 
@@ -197,7 +211,7 @@ A malformed slot is dropped by its own ingress and is never processed, and it is
      - TUSER low on the second beat
      - the slot is dropped, and this beat is discarded
    * - responses
-     - mask of zero, or a reserved bit (31..18) set, in word 0
+     - mask of zero, bit 31 set, or an exponent e above 18, in word 0
      - the slot is dropped after word 1
    * - responses
      - TUSER high on a tap beat
@@ -209,7 +223,7 @@ A malformed slot is dropped by its own ingress and is never processed, and it is
      - TLAST low on beat 1 + 248 K
      - the slot is dropped, and this beat is discarded
 
-The rules are checked in the order of the table. A beat that is discarded is still accepted (TREADY is high), because the port is free at that time.
+The rules are checked in the order of the table. A beat that is discarded is still accepted (TREADY is high), because the port is free at that time. In release 1.0 any of bits 31..18 set made word 0 malformed, with the same outcome.
 
 Reset
 =====

@@ -2,9 +2,9 @@
 Telluride-JD specification
 =============================
 
-Telluride-JD is the joint detector of one TD-SCDMA carrier. For each uplink slot it buffers the antenna samples of both data halves, takes the combined code-and-channel responses of up to eight users from the channel estimator, and returns 8-bit soft decisions for every active user. It solves the zero-forcing system of the block-Fourier method ("Design and Implementation of a Low Complexity Multiuser Detector for Hybrid CDMA Systems", Sections II and III-B) with a four-point transform, one block of overlap on each side and 11 slices per half-slot. The block has one clock, ``clk``, at 115 MHz, and is laid out flat as the level ``telluride_jd`` on IHP SG13G2 with seven single-port SRAMs.
+Telluride-JD is the joint detector of one TD-SCDMA carrier. For each uplink slot it buffers the antenna samples of both data halves, takes the combined code-and-channel responses of up to eight users from the channel estimator, and returns 8-bit soft decisions for every active user. It solves the system of the block-Fourier method ("Design and Implementation of a Low Complexity Multiuser Detector for Hybrid CDMA Systems", Sections II and III-B) with a four-point transform, one block of overlap on each side and 11 slices per half-slot. The system is the MMSE form, which Section II of that paper gives beside the zero-forcing one. Each slot's configuration sets a loading L that is added to the diagonal of the system matrix, and with L = 0 the detector is the zero-forcing one. The block has one clock, ``clk``, at 115 MHz, and is laid out flat as the level ``telluride_jd`` on IHP SG13G2 with seven single-port SRAMs.
 
-The ports, stream formats, configuration packet and error outcomes are given in the interface specification. This document gives the algorithm bit-exactly, the number formats, the memories, the schedule and its cycle model, the floorplan and the clocking.
+This is release 1.1. It adds the loading to release 1.0 as a change to the signed-off layout, and the section Release 1.0 below lists what differs. The ports, stream formats, configuration packet and error outcomes are given in the interface specification. This document gives the algorithm bit-exactly, the number formats, the memories, the schedule and its cycle model, the floorplan and the clocking.
 
 Parameters
 ==========
@@ -49,19 +49,25 @@ Chips 352 and above are not buffered and count as zero. With b = br + j bi and y
 Correlation blocks
 ------------------
 
-For ranks k and l::
+For ranks k and l, with the slot's loading L::
 
-   R0[k][l] = sum over m, t = 0..30 of conj(b[k][m][t]) * b[l][m][t]
+   R0[k][l] = sum over m, t = 0..30 of conj(b[k][m][t]) * b[l][m][t]      (plus L when k = l)
    R1[k][l] = sum over m, u = 0..14 of conj(b[k][m][u + 16]) * b[l][m][u]
 
 R0 is Hermitian and only its upper triangle (k <= l) is computed. R1 is the block above the diagonal of the system matrix (symbol n against symbol n + 1), and all K x K entries are computed. Both are held as 32-bit I and Q.
+
+The loading is L = m * 2^e, with m and e from configuration word 0, in the units of these integer sums. It is added to the real part of the diagonal entry R0[l][l] of every active rank before the block exponent eR is taken, so eR covers the loaded values and every later stage keeps the ranges of release 1.0. The imaginary part of the diagonal (which is 0), the entries off the diagonal, R1 and the matched-filter outputs do not change with L.
+
+The loaded diagonal needs no saturation. A term of R0[l][l] is br^2 + bi^2, at most 2 * 2^11 * 2^11 = 2^23 (both parts at -2048), so R0[l][l] is at most 248 * 2^23 = 2^31 - 2^26. L is at most 255 * 2^18 = 2^26 - 2^18, so R0[l][l] + L is at most 2^31 - 2^18 and fits the 32-bit signed sum. Eight users whose taps are all -2048 - 2048j, with m = 255 and e = 18, reach that bound, and their eR is 18.
+
+The configuration decoder forms L (26 bits) once a slot, when the slot becomes active, from the m and e of its received copy, and keeps it in the active copy. No shifter lies on a lane path, and the add is made where R0[l][l] is formed.
 
 Block exponents
 ---------------
 
 A block exponent is the smallest shift s >= 0 for which every value v of a set satisfies ``-2^13 <= (v >>> s) <= 2^13 - 1``. It is computed from the OR of ``u = v`` for v >= 0 and ``u = ~v`` (bitwise inverse) for v < 0, over the I and Q parts of the set: s = max(0, bitlength(OR) - 13).
 
-- ``eR`` is taken over R0[k][l] for active k <= l and R1[k][l] for all active k, l.
+- ``eR`` is taken over R0[k][l] for active k <= l, with the loaded diagonal, and R1[k][l] for all active k, l.
 - ``eY[h]`` is taken over mf[h][k][n] for all active ranks and all 22 symbols of half h.
 
 Both lie in 0 to 19.
@@ -100,6 +106,8 @@ Each bin's K x K Hermitian matrix is factored as A = L L^H with L lower triangul
 The loops run in the order written, and every operation is the binary16 operation defined below. The imaginary part of the diagonal accumulator is not used.
 
 The pivot of column l fails when rsqrt_guarded takes its guard, that is when the real part of the accumulated diagonal is zero of either sign, negative, infinite or NaN. r[l] is then 0, so the later columns and the substitution go on as if rank l were absent from that bin, and the other users stay finite. A failed pivot in any of the four bins marks rank l as failed for the whole slot.
+
+The loading raises every eigenvalue of each bin matrix by about L / 2^eR. With L large enough, the cases in which a pivot fails without loading (an all-zero user, two equal users, a user about 42 dB down whose diagonal flushes to zero) give soft decisions for every user. The pivot guard and the rule for a failed rank stay as they are, because with binary16 rounding a loaded pivot can still fail when L is small.
 
 Substitution
 ------------
@@ -328,7 +336,7 @@ Every unit is one module in one file. Cell counts are measured at synthesis and 
    * - ``response_ingress``
      - response stream, bank writes, configuration words to the decoder
    * - ``config_decoder``
-     - received and active copies of the configuration, rank to user map
+     - received and active copies of the configuration, rank to user map, the active slot's loading L
    * - ``sequencer``
      - slot and phase control, lane passes and correlation steps, memory ownership, clock-gate and isolation enables
    * - ``lane_feed``
@@ -401,6 +409,16 @@ Power
 Each lane, each memory and each pipeline stage has its own clock gate, and synthesis infers more on enabled register groups. The multiplier operands of every lane are ANDed with an enable that is registered a cycle ahead, so an idle lane's multipliers do not switch. Power is measured on the final netlist with extracted parasitics, from the testbench's activity. Full load is one eight-user slot, from its processing start to its last output beat. Slots reach the block at the air interface's rate, whatever their user count, so partial load is one two-user slot (users 3 and 6) averaged over an interval of the same length from its processing start, with no other slot in that interval. Idle is the clock running with no burst.
 
 Idle standard-cell power must be at most 15% of full load, and partial load at most 45%. At least 90% of flops sit behind a clock gate.
+
+Release 1.0
+===========
+
+Release 1.1 differs from release 1.0 in the loading alone:
+
+- Release 1.0 solved the zero-forcing system and had no loading.
+- The bits of configuration word 0 that carry m and e were reserved in release 1.0, and the rule for a malformed word 0 changed with them (interface specification, sections Configuration words and Malformed streams).
+
+With m = 0, release 1.1 gives the soft decisions of release 1.0 bit for bit, for every accepted e. A stream made for release 1.0, which leaves those bits at 0, therefore gives the outputs of release 1.0. The transform, factor and output units, the schedule, ``slot_cycles`` and the diagonal step are those of release 1.0.
 
 Verification
 ============
