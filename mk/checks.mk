@@ -43,11 +43,11 @@ check-scan: $(CHECK_NETLIST) scripts/checks/scan_chains.py tb/scan_shift_tb.sv
 	grep -E '^chain [0-9]+:' $(SCAN)/shift.log
 	grep -x 'FIGURE scan_chains_ok 8' $(SCAN)/shift.log
 
-# Three bad netlists: chain 3 ends on an added inverter, chain 6 starts from scan_in[5], and one flop has its
-# scan enable tied low. The inverted chain fails against the trace of the good netlist and passes against its
+# Four bad netlists: chain 3 ends on an added inverter, chain 6 starts from scan_in[5], one flop has its scan
+# enable tied low, and a small netlist has chains of one and three flops. The inverted chain fails against the trace of the good netlist and passes against its
 # own.
 check-scan-fault: check-scan tests/cases/scan_inverted_chain.sed tests/cases/scan_crossed_input.sed \
-		tests/cases/scan_stuck_enable.awk
+		tests/cases/scan_stuck_enable.awk tests/cases/scan_unbalanced.v
 	mkdir -p $(SCAN)/fault
 	sed -f tests/cases/scan_inverted_chain.sed $(CHECK_NETLIST) > $(SCAN)/fault/inverted_chain.v
 	$(call scan_files,$(SCAN)/fault/inverted_chain.v,$(SCAN)/fault/inverted_chain.f)
@@ -70,7 +70,10 @@ check-scan-fault: check-scan tests/cases/scan_inverted_chain.sed tests/cases/sca
 	$(call expect_failure,$(call check_simulate,$(SCAN)/fault/stuck_enable.f,scan_shift_tb,\
 		$(SCAN)/fault/stuck_enable.log,-f $(SCAN)/chains.args),the shift test)
 	grep -x 'FIGURE scan_chains_ok 7' $(SCAN)/fault/stuck_enable.log
-	@echo "scan faults: all three bad netlists failed as expected"
+	$(call expect_failure,$(SCAN_TRACE) --chains 2 tests/cases/scan_unbalanced.v > $(SCAN)/fault/unbalanced.log,\
+		the chain trace)
+	grep '^FAIL  chain lengths 1 to 3 differ by more than one flop' $(SCAN)/fault/unbalanced.log
+	@echo "scan faults: all four bad netlists failed as expected"
 
 # RESET FROM AN UNKNOWN STATE
 # The same testbench runs on the RTL and on the final netlist, and both must pass.

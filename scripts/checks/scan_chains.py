@@ -183,6 +183,11 @@ def main():
         print(f"chain {chain}: {len(members)} flops, {inverting} inverters, "
               f"{'inverting' if inverting % 2 else 'non-inverting'}")
 
+    # BALANCE
+    # Every pattern shifts as long as the longest chain, so the chains stay within one flop of each other.
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
+
     # COVERAGE
     for name in sorted(scan_flops - on_chain):
         failures.append(f"scan flop {name} is on no chain")
