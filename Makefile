@@ -320,7 +320,16 @@ early: $(FLOW)/6_place.def
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OPTIONS ?=
 
-signoff: layout
+# Release 1.0 and the 1.1 ECO are signed off side by side once both layouts are built.
+signoff: layout mmse-layout mmse-synth
+	$(MAKE) -j 2 signoff-release-1.0 signoff-release-1.1
+
+.PHONY: signoff-release-1.0 signoff-release-1.1
+signoff-release-1.1: mmse-layout mmse-synth
+	signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) mmse-checks
+
+signoff-release-1.0: layout
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) timing-agreement timing-agreement-fault
 	$(MAKE) model-test factor-bench
@@ -356,6 +365,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) mmse-ci
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -5,7 +5,8 @@ MMSE := build/mmse
 MMSE_SOURCE := $(MMSE)/src
 MMSE_STAMPS := $(MMSE)/stamps
 MMSE_PATCH := eco/loading.patch
-MMSE_COPIED := $(RTL) $(RTL_INCLUDES) $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
+MMSE_TREE := Makefile design.json constraints eco flow mk model rtl scripts signoff tb tests tools
+MMSE_COPIED := $(sort $(shell find $(MMSE_TREE) -type f))
 MMSE_RTL = $(sort $(wildcard $(MMSE_SOURCE)/rtl/*.sv))
 
 .PHONY: mmse-source mmse-synth mmse-layout mmse-views mmse-signoff
@@ -26,14 +27,15 @@ $(MMSE_STAMPS)/final.sum: $(MMSE)/9_eco.odb $(MMSE)/9_eco_max.spef $(MMSE)/9_eco
 	$(stamp)
 
 # PATCHED COPY
+# The copy holds the whole project, so that the benches and checks of 1.0 run on the patched sources as they are.
 mmse-source: $(MMSE_SOURCE)/patched
 
 $(MMSE_SOURCE)/patched: $(MMSE_STAMPS)/source.sum
 	rm -rf $(MMSE_SOURCE)
 	mkdir -p $(MMSE_SOURCE)
-	cp -r rtl model tb $(MMSE_SOURCE)/
+	cp -r $(MMSE_TREE) $(MMSE_SOURCE)/
 	patch -p1 --no-backup-if-mismatch -d $(MMSE_SOURCE) < $(MMSE_PATCH)
-	touch $@
+	cd $(MMSE_SOURCE) && sha256sum rtl/* model/* tb/* > patched
 
 # SYNTHESIS
 # The patched RTL for the sign-off's equivalence, and the added logic alone for the ECO stage.
@@ -95,3 +97,36 @@ $(MMSE)/10_final.png: $(MMSE)/10_final.def flow/picture.tcl
 # SIGN-OFF
 mmse-signoff: mmse-layout $(MMSE)/synth.v
 	signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
+
+# CHECKS OF THE ECO LAYOUT
+# mmse-layout must be built first. It is left out of the prerequisites, so these checks never walk the 1.0 stages
+# while the 1.0 checks run beside them.
+# The project's own checks run in the patched copy against the ECO's layout. The layout's files are given as
+# old, so that the copy's rules never remake them from a 1.0 flow of their own.
+MMSE_BUILT := 9_eco.odb 9_eco.def 9_eco.spef 9_eco_max.spef 9_eco_min.spef 10_final.odb 10_final.def 10_final.v \
+	10_final.spef 10_final_max.spef 10_final_min.spef final.def final.gds synth.v
+MMSE_MAKE = $(MAKE) -C $(MMSE_SOURCE) FLOW=$(CURDIR)/$(MMSE) RUN_NAME=$(RUN_NAME) \
+	EM_IR=$(CURDIR)/build/signoff/$(TOP)_mmse/ir $(addprefix -o $(CURDIR)/$(MMSE)/,$(MMSE_BUILT))
+
+.PHONY: mmse-checks mmse-sim mmse-model-test mmse-ci
+
+mmse-checks: $(MMSE_SOURCE)/patched
+	$(MMSE_MAKE) model-test factor-bench
+	$(MMSE_MAKE) checks checks-fault check-slot-fault
+	$(MMSE_MAKE) power-checks
+	$(MMSE_MAKE) handoff
+	$(MMSE_MAKE) power-up-states
+	$(MMSE_MAKE) power-up-states-fault
+	$(MMSE_MAKE) sim-power-up
+	$(MMSE_MAKE) sim-power-up-fault
+
+mmse-sim: $(MMSE_SOURCE)/patched
+	$(MMSE_MAKE) sim
+
+mmse-model-test: $(MMSE_SOURCE)/patched
+	$(MMSE_MAKE) model-test
+
+# The ECO configuration's lock, design and bench checks, which CI runs beside the 1.0 ones.
+mmse-ci: $(MMSE_SOURCE)/patched
+	signoff run signoff/$(TOP)_mmse.toml --only lock,design,bench --out build/signoff/ci_mmse
+	$(MMSE_MAKE) model-test

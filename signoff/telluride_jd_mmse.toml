@@ -137,3 +137,19 @@ except = [
     "u_work_memory.read_data[3]$_DFF_P_"
 ]
 reason = "the loading ECO removes the old word-0 checks, adds 39 scan flops on the received and active copies' clock gates, and rewires the inputs of the listed registers"
+
+# ECO GOALS
+# The loading logic was estimated at 480 cells with its repair buffers (39 flops, a shifter of about 100 cells, an
+# adder and a four-way select of about 100 each, the writer's select, the exponent's gates and the word 0 checks),
+# and the ECO may add at most twice that. No 1.0 cell is moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 960
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
