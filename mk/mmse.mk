@@ -56,7 +56,7 @@ $(MMSE)/loading_logic.v: $(MMSE_STAMPS)/loading_logic.sum
 
 # ECO STAGE
 # The added logic is placed and routed into the routed 1.0 database, which the stage reads and never writes.
-mmse-layout: $(MMSE)/final.gds $(MMSE)/final.def $(MMSE)/10_final.png
+mmse-layout: $(MMSE)/final.gds $(MMSE)/final.def $(MMSE)/10_final.png $(MMSE)/10_final_marked.png
 
 $(MMSE)/9_eco.odb $(MMSE)/9_eco.def &: $(MMSE_STAMPS)/eco.sum
 	@mkdir -p $(MMSE)/logs
@@ -94,6 +94,13 @@ $(MMSE)/10_final.png: $(MMSE)/10_final.def flow/picture.tcl
 		openroad -no_init -exit flow/picture.tcl > $(MMSE)/logs/picture.log 2>&1
 	test -s $@
 
+# The picture of the whole die with the added cells circled.
+$(MMSE)/10_final_marked.png: $(MMSE)/10_final.def $(FINAL_DEF) eco/picture.tcl eco/marks.py
+	FLOW_BUILD=$(MMSE) PICTURE_DEF=$< PICTURE_PNG=$(MMSE)/10_final_die.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit eco/picture.tcl > $(MMSE)/logs/marked_picture.log 2>&1
+	python3 eco/marks.py $< $(FINAL_DEF) $$(identify -format '%w %h' $(MMSE)/10_final_die.png) > $(MMSE)/marks.txt
+	convert $(MMSE)/10_final_die.png -fill none -stroke white -strokewidth 2 -draw "$$(tr '\n' ' ' < $(MMSE)/marks.txt)" $@
+
 # SIGN-OFF
 mmse-signoff: mmse-layout $(MMSE)/synth.v
 	signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
@@ -130,3 +137,12 @@ mmse-model-test: $(MMSE_SOURCE)/patched
 mmse-ci: $(MMSE_SOURCE)/patched
 	signoff run signoff/$(TOP)_mmse.toml --only lock,design,bench --out build/signoff/ci_mmse
 	$(MMSE_MAKE) model-test
+
+# SLACK OF THE CANDIDATE PLACES FOR THE ADD
+# On the 1.0 layout, which decided the place, and on the ECO layout.
+.PHONY: loading-slack
+loading-slack: $(FINAL_ODB) $(MMSE)/10_final.odb flow/loading_slack.tcl
+	SLACK_ODB=$(FINAL_ODB) SLACK_STEM=$(FLOW)/9_eco $(LAYOUT) flow/loading_slack.tcl > $(MMSE)/logs/slack_1.0.log 2>&1
+	SLACK_ODB=$(MMSE)/10_final.odb SLACK_STEM=$(MMSE)/9_eco $(LAYOUT) flow/loading_slack.tcl \
+		> $(MMSE)/logs/slack_1.1.log 2>&1
+	grep -H '^slack:' $(MMSE)/logs/slack_1.0.log $(MMSE)/logs/slack_1.1.log

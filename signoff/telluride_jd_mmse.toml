@@ -108,26 +108,28 @@ except = [
     "u_response_ingress._326_",
     "u_response_ingress._335_",
     "u_response_ingress._336_",
-    "g_lane[1].u_mac_lane.low_i[8]$_DFFE_PP_",
-    "g_lane[1].u_mac_lane.product_ii[18]$_DFFE_PP_",
+    "g_lane[1].u_mac_lane.product_rr[0]$_DFFE_PP_",
     "g_lane[2].u_mac_lane.high_product_i[0]$_DFFE_PP_",
-    "g_lane[2].u_mac_lane.product_ri[15]$_DFFE_PP_",
+    "g_lane[2].u_mac_lane.product_ii[1]$_DFFE_PP_",
+    "g_lane[2].u_mac_lane.product_ri[14]$_DFFE_PP_",
+    "g_lane[2].u_mac_lane.product_rr[13]$_DFFE_PP_",
     "g_lane[2].u_mac_lane.product_rr[15]$_DFFE_PP_",
-    "g_lane[2].u_mac_lane.result_i[14]$_DFFE_PP_",
-    "g_lane[3].u_mac_lane.low_q[10]$_DFFE_PP_",
-    "g_lane[3].u_mac_lane.operand_a_q[0]$_DFFE_PP_",
+    "g_lane[2].u_mac_lane.product_rr[19]$_DFFE_PP_",
+    "g_lane[2].u_mac_lane.result_i[11]$_DFFE_PP_",
+    "g_lane[3].u_mac_lane.high_product_i[3]$_DFFE_PP_",
+    "g_lane[3].u_mac_lane.low_q[13]$_DFFE_PP_",
     "g_lane[3].u_mac_lane.operand_b_q[16]$_DFFE_PP_",
-    "g_lane[3].u_mac_lane.product_ri[15]$_DFFE_PP_",
-    "g_lane[3].u_mac_lane.result_q[5]$_DFFE_PP_",
     "u_config_decoder.active_loading[*",
     "u_config_decoder.received_error$_DFF_PP0_",
     "u_config_decoder.received_exponent[*",
     "u_config_decoder.received_mantissa[*",
     "u_config_decoder.received_mask[4]$_DFF_PP0_",
+    "u_lane_feed.bank_address[14]$_DFFE_PP_",
     "u_lane_feed.collected[*",
     "u_lane_feed.sample_write_data[40]$_DFFE_PP_",
     "u_lane_feed.work_write_data[*",
-    "u_output_unit.job_rank_code[12]$_DFF_PP0_",
+    "u_output_unit.g_entry[7].entry[26]$_DFFE_PP_",
+    "u_output_unit.job_rank_user[4]$_DFF_PP0_",
     "u_response_ingress.config_word[15]$_DFF_P_",
     "u_response_ingress.config_word[7]$_DFF_P_",
     "u_response_ingress.rank[*",
