@@ -28,13 +28,19 @@ $(MMSE_STAMPS)/final.sum: $(MMSE)/9_eco.odb $(MMSE)/9_eco_max.spef $(MMSE)/9_eco
 
 # PATCHED COPY
 # The copy holds the whole project, so that the benches and checks of 1.0 run on the patched sources as they are.
+# It is patched in a staging folder and updated by content without dates, so that a file keeps its date while its
+# content stays, and the copy's build folder, which lies beside it, keeps what needs no rebuild.
+MMSE_STAGING := $(MMSE)/staging
+
 mmse-source: $(MMSE_SOURCE)/patched
 
 $(MMSE_SOURCE)/patched: $(MMSE_STAMPS)/source.sum
-	rm -rf $(MMSE_SOURCE)
-	mkdir -p $(MMSE_SOURCE)
-	cp -r $(MMSE_TREE) $(MMSE_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(MMSE_SOURCE) < $(MMSE_PATCH)
+	rm -rf $(MMSE_STAGING)
+	mkdir -p $(MMSE_STAGING) $(MMSE_SOURCE) $(MMSE)/work
+	cp -rp $(MMSE_TREE) $(MMSE_STAGING)/
+	patch -p1 --no-backup-if-mismatch -d $(MMSE_STAGING) < $(MMSE_PATCH)
+	rsync -rlp --checksum --delete --exclude /build --exclude /patched $(MMSE_STAGING)/ $(MMSE_SOURCE)/
+	ln -sfn ../work $(MMSE_SOURCE)/build
 	cd $(MMSE_SOURCE) && sha256sum rtl/* model/* tb/* > patched
 
 # SYNTHESIS
@@ -63,7 +69,7 @@ $(MMSE)/9_eco.odb $(MMSE)/9_eco.def &: $(MMSE_STAMPS)/eco.sum
 	SECONDS=0; FLOW_BUILD=$(MMSE) ECO_START_ODB=$(FINAL_ODB) ECO_START_STEM=$(FLOW)/9_eco \
 		ECO_NETLIST=$(MMSE)/loading_logic.v $(LAYOUT) eco/loading.tcl > $(MMSE)/logs/eco.log 2>&1 || \
 		{ tail -20 $(MMSE)/logs/eco.log; exit 1; }; echo "eco $$SECONDS s" >> $(MMSE)/logs/times.txt
-	grep '^eco:' $(MMSE)/logs/eco.log
+	grep '^eco:\|^scan:' $(MMSE)/logs/eco.log
 
 $(MMSE)/9_eco.spef $(MMSE)/9_eco_max.spef $(MMSE)/9_eco_min.spef &: $(MMSE_STAMPS)/extract.sum
 	SECONDS=0; EXTRACT_DEF=$(MMSE)/9_eco.def EXTRACT_STEM=$(MMSE)/9_eco openroad -no_init -exit flow/extract.tcl \
@@ -146,3 +152,22 @@ loading-slack: $(FINAL_ODB) $(MMSE)/10_final.odb flow/loading_slack.tcl
 	SLACK_ODB=$(MMSE)/10_final.odb SLACK_STEM=$(MMSE)/9_eco $(LAYOUT) flow/loading_slack.tcl \
 		> $(MMSE)/logs/slack_1.1.log 2>&1
 	grep -H '^slack:' $(MMSE)/logs/slack_1.0.log $(MMSE)/logs/slack_1.1.log
+
+# INTEGRATION TABLES OF THE ECO LAYOUT
+# The same tables as for 1.0, written into doc/generated/mmse. The chains come from the ECO stage's log.
+MMSE_INTEGRATION := $(MMSE)/integration
+MMSE_CLOCK_ARRIVALS := $(MMSE_INTEGRATION)/clock_slow.txt $(MMSE_INTEGRATION)/clock_fast.txt
+
+.PHONY: mmse-integration-tables
+$(MMSE_INTEGRATION)/clock_%.txt: $(MMSE)/10_final.def $(MMSE)/10_final_max.spef $(MMSE)/10_final_min.spef \
+		scripts/integration/clock_arrival.tcl constraints/func.sdc flow/settings.tcl
+	mkdir -p $(@D)
+	spef=$(MMSE)/10_final_$(if $(filter slow,$*),max,min).spef; \
+	FLOW_BUILD=$(MMSE) CLOCK_CORNER=$* CLOCK_DEF=$(MMSE)/10_final.def CLOCK_SPEF=$$spef CLOCK_RESULT=$@ \
+		openroad -no_init -no_splash -exit scripts/integration/clock_arrival.tcl > $(MMSE_INTEGRATION)/clock_$*.log 2>&1 || \
+		{ tail -5 $(MMSE_INTEGRATION)/clock_$*.log; rm -f $@; exit 1; }
+
+mmse-integration-tables: $(MMSE_CLOCK_ARRIVALS) $(MMSE)/10_final.def $(MMSE)/9_eco.odb scripts/integration/layout_tables.py
+	mkdir -p doc/generated/mmse
+	$(INTEGRATION_TABLES) --def $(MMSE)/10_final.def --scan-log $(MMSE)/logs/eco.log \
+		$(foreach file,$(MMSE_CLOCK_ARRIVALS),--clock $(file)) --out doc/generated/mmse
