@@ -328,8 +328,10 @@ signoff: layout mmse-layout mmse-synth
 signoff-release-1.1: mmse-layout mmse-synth
 	signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) mmse-checks
+	$(MAKE) mmse-integration-tables
 
 signoff-release-1.0: layout
+	$(MAKE) check-release-1.0 check-release-1.0-fault
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) timing-agreement timing-agreement-fault
 	$(MAKE) model-test factor-bench

@@ -171,3 +171,18 @@ mmse-integration-tables: $(MMSE_CLOCK_ARRIVALS) $(MMSE)/10_final.def $(MMSE)/9_e
 	mkdir -p doc/generated/mmse
 	$(INTEGRATION_TABLES) --def $(MMSE)/10_final.def --scan-log $(MMSE)/logs/eco.log \
 		$(foreach file,$(MMSE_CLOCK_ARRIVALS),--clock $(file)) --out doc/generated/mmse
+
+# RELEASE 1.0 REBUILT
+# The ECO starts from the routed 1.0 database, so the 1.0 flow must rebuild it bit for bit: its DEF must have the
+# SHA-256 of the release run r17. The bad input is a copy with one line added.
+RELEASE_1_0_DEF_SHA256 := c089612744bddea60e56a13b6142845cc558b80eaec9566c8325b686017469c8
+
+.PHONY: check-release-1.0 check-release-1.0-fault
+check-release-1.0: $(FINAL_DEF)
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check
+
+check-release-1.0-fault: $(FINAL_DEF)
+	@mkdir -p $(MMSE)
+	{ echo '# a line that release 1.0 does not have'; cat $(FINAL_DEF); } > $(MMSE)/changed_1.0.def
+	$(call expect_failure,echo "$(RELEASE_1_0_DEF_SHA256)  $(MMSE)/changed_1.0.def" | sha256sum --check --status,\
+		the release 1.0 check)
