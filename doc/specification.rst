@@ -60,7 +60,9 @@ The loading is L = m * 2^e, with m and e from configuration word 0, in the units
 
 The loaded diagonal needs no saturation. A term of R0[l][l] is br^2 + bi^2, at most 2 * 2^11 * 2^11 = 2^23 (both parts at -2048), so R0[l][l] is at most 248 * 2^23 = 2^31 - 2^26. L is at most 255 * 2^18 = 2^26 - 2^18, so R0[l][l] + L is at most 2^31 - 2^18 and fits the 32-bit signed sum. Eight users whose taps are all -2048 - 2048j, with m = 255 and e = 18, reach that bound, and their eR is 18.
 
-The configuration decoder forms L (26 bits) once a slot, when the slot becomes active, from the m and e of its received copy, and keeps it in the active copy. No shifter lies on a lane path, and the add is made where R0[l][l] is formed.
+The configuration decoder forms L (26 bits) once a slot, when the slot becomes active, from the m and e of its received copy, and keeps it in the active copy. No shifter lies on a lane path.
+
+The add is made in the lane feed's result writer. In an R0 step with reference rank r, the lane whose partner rank equals r holds R0[r][r]. Its real result passes one 32-bit adder with L on its way to the work memory, and the block exponent takes the loaded sum beside the unloaded results. The sum is never negative, so its bit length is at least that of R0[r][r] and eR comes out as over the loaded values. The accumulators of the lanes do not change. We chose the writer over a start value of L in the diagonal lane's accumulator from the slack of the 1.0 layout at the slow corner: the paths from the lane results to the writer's data and exponent registers had 5.39 and 5.30 ns, while the accumulators' worst paths, +2.52 and +2.57 ns, start at the very first-step clear that the select would replace, in all four lanes.
 
 Block exponents
 ---------------

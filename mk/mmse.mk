@@ -5,7 +5,7 @@ MMSE := build/mmse
 MMSE_SOURCE := $(MMSE)/src
 MMSE_STAMPS := $(MMSE)/stamps
 MMSE_PATCH := eco/loading.patch
-MMSE_TREE := Makefile design.json constraints eco flow mk model rtl scripts signoff tb tests tools
+MMSE_TREE := Makefile design.json constraints doc eco flow mk model rtl scripts signoff tb tests tools
 MMSE_COPIED := $(sort $(shell find $(MMSE_TREE) -type f))
 MMSE_RTL = $(sort $(wildcard $(MMSE_SOURCE)/rtl/*.sv))
 
@@ -118,10 +118,15 @@ mmse-signoff: mmse-layout $(MMSE)/synth.v
 # old, so that the copy's rules never remake them from a 1.0 flow of their own.
 MMSE_BUILT := 9_eco.odb 9_eco.def 9_eco.spef 9_eco_max.spef 9_eco_min.spef 10_final.odb 10_final.def 10_final.v \
 	10_final.spef 10_final_max.spef 10_final_min.spef final.def final.gds synth.v
-MMSE_MAKE = $(MAKE) -C $(MMSE_SOURCE) FLOW=$(CURDIR)/$(MMSE) RUN_NAME=$(RUN_NAME) \
+MMSE_BENCH_RUNS := $(BENCH_RUNS)
+MMSE_MAKE = $(MAKE) -C $(MMSE_SOURCE) FLOW=$(CURDIR)/$(MMSE) RUN_NAME=$(RUN_NAME) BENCH_RUNS="$(MMSE_BENCH_RUNS)" \
 	EM_IR=$(CURDIR)/build/signoff/$(TOP)_mmse/ir $(addprefix -o $(CURDIR)/$(MMSE)/,$(MMSE_BUILT))
 
 .PHONY: mmse-checks mmse-sim mmse-model-test mmse-ci
+
+# Any other target of the project runs the same way, as make mmse-TARGET (mmse-handoff, mmse-sim-four-state).
+mmse-%: $(MMSE_SOURCE)/patched
+	$(MMSE_MAKE) $*
 
 mmse-checks: $(MMSE_SOURCE)/patched
 	$(MMSE_MAKE) model-test factor-bench
@@ -167,10 +172,13 @@ $(MMSE_INTEGRATION)/clock_%.txt: $(MMSE)/10_final.def $(MMSE)/10_final_max.spef 
 		openroad -no_init -no_splash -exit scripts/integration/clock_arrival.tcl > $(MMSE_INTEGRATION)/clock_$*.log 2>&1 || \
 		{ tail -5 $(MMSE_INTEGRATION)/clock_$*.log; rm -f $@; exit 1; }
 
-mmse-integration-tables: $(MMSE_CLOCK_ARRIVALS) $(MMSE)/10_final.def $(MMSE)/9_eco.odb scripts/integration/layout_tables.py
+mmse-integration-tables: $(MMSE_CLOCK_ARRIVALS) $(MMSE)/10_final.def $(MMSE)/9_eco.odb scripts/integration/layout_tables.py \
+		$(MMSE_SOURCE)/patched
 	mkdir -p doc/generated/mmse
 	$(INTEGRATION_TABLES) --def $(MMSE)/10_final.def --scan-log $(MMSE)/logs/eco.log \
 		$(foreach file,$(MMSE_CLOCK_ARRIVALS),--clock $(file)) --out doc/generated/mmse
+	$(MMSE_MAKE) power-report
+	cp $(MMSE_SOURCE)/doc/generated/power.rst doc/generated/mmse/power.rst
 
 # RELEASE 1.0 REBUILT
 # The ECO starts from the routed 1.0 database, so the 1.0 flow must rebuild it bit for bit: its DEF must have the

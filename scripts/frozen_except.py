@@ -21,6 +21,8 @@ for line in open(sys.argv[1]):
         removed.append(words[2])
     elif line.startswith("register"):
         registers.append(words[1])
+    elif line.startswith("net"):
+        removed += re.findall(r"new clock buffer (\S+?)\}?(?:\s|$)", line)
 
 names = []
 for register in sorted(set(registers)):
