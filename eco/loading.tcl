@@ -14,7 +14,7 @@ set touched_nets {}
 set removed_cells {}
 
 proc touch {net reason} {
-    if {$net ne "NULL" && ![string match loading_eco.* [$net getName]]} { dict lappend ::touched_nets [$net getName] $reason }
+    if {$net ne "NULL" && [dict exists $::start_nets [$net getName]]} { dict lappend ::touched_nets [$net getName] $reason }
 }
 
 # RELEASE 1.0 CELLS
@@ -25,6 +25,8 @@ set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+set start_nets {}
+foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 global_route -start_incremental
 
 # REGISTERS BY RTL NAME
@@ -284,7 +286,7 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK AND RESET OF THE ADDED FLOPS
-# Each added flop takes the leaf of its clock gate's tree nearest to it that has fewer than eight sinks, and the
+# Each added flop takes the leaf of its clock gate's tree nearest to it that has fewer than eight loads, and the
 # reset net of the nearest decoder register, so that no 1.0 leaf or reset net gains many loads.
 proc clock_leaves {net} {
     while {1} {
@@ -316,8 +318,8 @@ proc clock_leaves {net} {
     }
     return $leaves
 }
-proc clock_sinks {net} {
-    llength [lsearch -all [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] CLK]
+proc net_loads {net} {
+    llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]
 }
 proc net_driver_centre {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] } }
@@ -326,17 +328,35 @@ set decoder_flops {}
 dict for {name inst} $registers {
     if {[string match u_config_decoder.* $name] && [$inst findITerm RESET_B] ne "NULL"} { lappend decoder_flops $inst }
 }
+set clock_buffers {}
 foreach flop $new_flops {
     lassign [centre $flop] x y
     set clock [$flop findITerm CLK]
     set best {}
     foreach leaf [clock_leaves [$clock getNet]] {
         lassign [net_driver_centre $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y) + ([clock_sinks $leaf] >= 8 ? 1000000000 : 0)}]
+        set distance [expr {abs($lx - $x) + abs($ly - $y) + ([net_loads $leaf] >= 8 ? 1000000000 : 0)}]
         if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
     }
+    set leaf [lindex $best 1]
+    if {[net_loads $leaf] >= 8} {
+        # Every leaf is full, so the nearest leaf's driver gets a twin on the same parent net.
+        set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        set parent [[$driver findITerm A] getNet]
+        set name "clkbuf_loading_[llength $clock_buffers]"
+        set twin [odb::dbInst_create $block [$driver getMaster] $name]
+        set leaf [odb::dbNet_create $block "clknet_loading_[llength $clock_buffers]"]
+        $leaf setSigType CLOCK
+        [$twin findITerm A] connect $parent
+        [$twin findITerm Y] connect $leaf
+        $twin setLocation {*}[centre $flop]
+        $twin setPlacementStatus PLACED
+        lappend added $twin
+        lappend clock_buffers $twin
+        touch $parent "new clock buffer $name"
+    }
     $clock disconnect
-    $clock connect [lindex $best 1]
+    $clock connect $leaf
     set best {}
     foreach register $decoder_flops {
         lassign [centre $register] rx ry
@@ -425,6 +445,10 @@ foreach iterm [concat [lmap flop $new_flops { $flop findITerm CLK }] [lmap flop 
     touch [$iterm getNet] "new sink"
 }
 puts "eco: chain lengths after [lmap members $chains { llength $members }]"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    puts "scan: chain $chain, [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
 
 # REPAIR
 # Only the added cells and the nets that the change touched may be sized or buffered.
