@@ -320,19 +320,24 @@ early: $(FLOW)/6_place.def
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OPTIONS ?=
 
-# Release 1.0 and the 1.1 ECO are signed off side by side once both layouts are built.
+# Release 1.0 and the 1.1 ECO are signed off side by side once both layouts are built. Release 1.0 runs its
+# sign-off first and 1.1 its own checks first, and a lock keeps the two sign-off runs apart, because both write
+# runs/signoff.csv with --record.
+SIGNOFF_LOCK := flock build/signoff.lock
+
 signoff: layout mmse-layout mmse-synth
 	$(MAKE) -j 2 signoff-release-1.0 signoff-release-1.1
 
 .PHONY: signoff-release-1.0 signoff-release-1.1
 signoff-release-1.1: mmse-layout mmse-synth
-	signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) mmse-checks
 	$(MAKE) mmse-integration-tables
+	$(SIGNOFF_LOCK) signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) mmse-check-em mmse-check-em-fault
 
 signoff-release-1.0: layout
 	$(MAKE) check-release-1.0 check-release-1.0-fault
-	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) timing-agreement timing-agreement-fault
 	$(MAKE) model-test factor-bench
 	$(MAKE) checks checks-fault check-slot-fault

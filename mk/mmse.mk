@@ -62,7 +62,8 @@ $(MMSE)/loading_logic.v: $(MMSE_STAMPS)/loading_logic.sum
 
 # ECO STAGE
 # The added logic is placed and routed into the routed 1.0 database, which the stage reads and never writes.
-mmse-layout: $(MMSE)/final.gds $(MMSE)/final.def $(MMSE)/10_final.png $(MMSE)/10_final_marked.png
+mmse-layout: $(MMSE)/final.gds $(MMSE)/final.def $(MMSE)/10_final.png $(MMSE)/10_final_marked.png \
+	$(MMSE)/10_final.spef $(MMSE)/10_final_max.spef $(MMSE)/10_final_min.spef
 
 $(MMSE)/9_eco.odb $(MMSE)/9_eco.def &: $(MMSE_STAMPS)/eco.sum
 	@mkdir -p $(MMSE)/logs
@@ -113,7 +114,8 @@ mmse-signoff: mmse-layout $(MMSE)/synth.v
 
 # CHECKS OF THE ECO LAYOUT
 # mmse-layout must be built first. It is left out of the prerequisites, so these checks never walk the 1.0 stages
-# while the 1.0 checks run beside them.
+# while the 1.0 checks run beside them. The electromigration check reads the sign-off's currents and runs after
+# the sign-off, as mmse-check-em and mmse-check-em-fault.
 # The project's own checks run in the patched copy against the ECO's layout. The layout's files are given as
 # old, so that the copy's rules never remake them from a 1.0 flow of their own.
 MMSE_BUILT := 9_eco.odb 9_eco.def 9_eco.spef 9_eco_max.spef 9_eco_min.spef 10_final.odb 10_final.def 10_final.v \
@@ -130,7 +132,8 @@ mmse-%: $(MMSE_SOURCE)/patched
 
 mmse-checks: $(MMSE_SOURCE)/patched
 	$(MMSE_MAKE) model-test factor-bench
-	$(MMSE_MAKE) checks checks-fault check-slot-fault
+	$(MMSE_MAKE) check-scan check-reset check-views check-sdc
+	$(MMSE_MAKE) check-scan-fault check-reset-fault check-views-fault check-sdc-fault check-slot-fault
 	$(MMSE_MAKE) power-checks
 	$(MMSE_MAKE) handoff
 	$(MMSE_MAKE) power-up-states
