@@ -8,7 +8,7 @@ SHELL := /bin/bash
 
 TOP := telluride_jd
 # The run that the generated tables of the integration notes and the power report name
-RUN_NAME ?= r17
+RUN_NAME ?= r19
 FLOW := build/flow
 VIEWS := $(FLOW)/views
 

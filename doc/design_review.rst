@@ -143,3 +143,38 @@ A reading of the slot numbering after the RTL freeze found one more case, whose 
      - minor (verification)
      - Each survivor has a script that makes its mutated copy, and ``make mutant-proofs`` compares it with the RTL. Three are proved equivalent by their unit alone. The other nine need the block around their unit, where the equivalence checker decides nothing yet, and stay open with their reasons (README, Known weaknesses).
      - r13
+
+Release 1.1
+===========
+
+The plan of release 1.1, diagonal loading made as a functional ECO on the routed 1.0 layout, was reviewed in the same way before its RTL was written. The review's draft put the add in the transform unit, on the R0 term of the bin matrices after the block exponent, with L' = (m * 2^e) >>> eR saturated at 2^14 - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the add after the block exponent, R0'[l][l] = 6,000 and L' = 4,000 give 10,000, which needs 16 bits where the 1.0 term had 14, and the loaded bin diagonal reaches about 5 * 2^13 against 1.0's bound of 3 * 2^13. Synthesis of 1.0 may have merged equal sign bits of those stages, so the 1.0 netlist would read 10,000 as -6,384, the pivot would fail and the user would be erased.
+     - serious
+     - L is added to the real part of R0[l][l] before the block exponent, in the result writer, so every later stage keeps 1.0's ranges. The exponent field is limited to 0 to 18, so L < 2^26 and R0[l][l] + L < 2^31 with no saturation (specification, Correlation blocks).
+     - RUN_RANGE (m = 255, e = 18 on full-scale responses of eight users, bit-exact), the model's self-test, and the sign-off's equivalence of the ECO netlist with the patched RTL and its synthesis (r19)
+   * - R2
+     - The 26 decoder flops and the L register on the nearest chain lengthen one chain by up to 40 flops against chains within one flop of each other, so every pattern shifts up to 40 cycles longer.
+     - moderate
+     - The ECO stage gives each added flop to the shortest chain and, among those, to the one with a member nearest to it. The chains went from seven of 600 and one of 599 to six of 605 and two of 604.
+     - the scan shift simulation through every chain of the ECO netlist, whose trace now fails on chains more than one flop apart (r19)
+   * - R3
+     - The 1.0 ECO stage resizes any cell on a failing path, and new flops add sinks to 1.0 clock-gate outputs, possibly past the fanout limit of 8, so placement, logic and clock tree change outside the changed logic.
+     - moderate
+     - Every 1.0 cell and net is held untouchable during repair, except the added cells and the nets that the change touched, and 1.0 cells stay locked while the added cells are placed. Each added flop takes the nearest leaf of its gate's tree with fewer than eight loads. The active copy's twelve leaves were full, so one leaf driver got a twin on its parent net. The stage lists every 1.0 cell and net it touched, and that list is the ``[frozen]`` table's ``except``.
+     - the ECO configuration's ``frozen`` and ``electrical`` checks, and the clock skew and insertion delay of the ECO layout (r19)
+   * - R4
+     - A scan flop has one output, and the next chain flop's scan data input sits on that net, so moving all loads of a rewired flop routes the chain through the new logic and corrupts shifted bits whenever the logic's other inputs decode to an active case.
+     - minor
+     - The ECO moves data pins of 1.0 registers and the load of one 1.0 gate, never the loads of a flop's output, and splices added flops into chains only where a member drives the next scan input directly.
+     - the scan shift simulation of the ECO netlist, and its chain trace, which fails on a chain that passes a cell other than a buffer or an inverter (r19)

@@ -181,7 +181,9 @@ mmse-integration-tables: $(MMSE_CLOCK_ARRIVALS) $(MMSE)/10_final.def $(MMSE)/9_e
 	$(INTEGRATION_TABLES) --def $(MMSE)/10_final.def --scan-log $(MMSE)/logs/eco.log \
 		$(foreach file,$(MMSE_CLOCK_ARRIVALS),--clock $(file)) --out doc/generated/mmse
 	$(MMSE_MAKE) power-report
-	cp $(MMSE_SOURCE)/doc/generated/power.rst doc/generated/mmse/power.rst
+	$(POWER_REPORT) -report $(MMSE)/power_report.rpt -rst $(MMSE)/power.rst \
+		$(foreach load,full:workload partial:partial idle:idle,$(subst :, ,$(load)) $(MMSE)/work/power/$(lastword $(subst :, ,$(load))))
+	sed "s|$(CURDIR)/||g" $(MMSE)/power.rst > doc/generated/mmse/power.rst
 
 # RELEASE 1.0 REBUILT
 # The ECO starts from the routed 1.0 database, so the 1.0 flow must rebuild it bit for bit: its DEF must have the
