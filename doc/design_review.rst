@@ -162,7 +162,7 @@ The plan of release 1.1, diagonal loading made as a functional ECO on the routed
      - With the add after the block exponent, R0'[l][l] = 6,000 and L' = 4,000 give 10,000, which needs 16 bits where the 1.0 term had 14, and the loaded bin diagonal reaches about 5 * 2^13 against 1.0's bound of 3 * 2^13. Synthesis of 1.0 may have merged equal sign bits of those stages, so the 1.0 netlist would read 10,000 as -6,384, the pivot would fail and the user would be erased.
      - serious
      - L is added to the real part of R0[l][l] before the block exponent, in the result writer, so every later stage keeps 1.0's ranges. The exponent field is limited to 0 to 18, so L < 2^26 and R0[l][l] + L < 2^31 with no saturation (specification, Correlation blocks).
-     - RUN_RANGE (m = 255, e = 18 on full-scale responses of eight users, bit-exact), the model's self-test, and the sign-off's equivalence of the ECO netlist with the patched RTL and its synthesis (r19)
+     - ``loading`` (m = 255 and e = 18 on full-scale responses of eight users, bit-exact), the model's self-test, and the sign-off's equivalence of the ECO netlist with the patched RTL and its synthesis (r19)
    * - R2
      - The 26 decoder flops and the L register on the nearest chain lengthen one chain by up to 40 flops against chains within one flop of each other, so every pattern shifts up to 40 cycles longer.
      - moderate
