@@ -425,7 +425,7 @@ With m = 0, release 1.1 gives the soft decisions of release 1.0 bit for bit, for
 Verification
 ============
 
-The testbench checks every port against the interface specification and every soft decision against the reference model, in twelve runs. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
+The testbench checks every port against the interface specification and every soft decision against the reference model, in thirteen runs. The ``loading`` run, added with release 1.1, ends with the hand-over sequence of the ``handover`` run under three different loadings, so the sign-off's bench, which takes at most twelve runs, runs it in place of ``handover``. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
 
 .. list-table::
    :header-rows: 1

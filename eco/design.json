@@ -54,10 +54,10 @@
       "+test=reset",
       "+test=malformed",
       "+test=pivot",
-      "+test=handover",
       "+test=hold",
       "+test=edge",
-      "+test=range"
+      "+test=range",
+      "+test=loading"
     ]
   },
   "spec": "doc/specification.rst",

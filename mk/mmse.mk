@@ -120,7 +120,7 @@ mmse-signoff: mmse-layout $(MMSE)/synth.v
 # old, so that the copy's rules never remake them from a 1.0 flow of their own.
 MMSE_BUILT := 9_eco.odb 9_eco.def 9_eco.spef 9_eco_max.spef 9_eco_min.spef 10_final.odb 10_final.def 10_final.v \
 	10_final.spef 10_final_max.spef 10_final_min.spef final.def final.gds synth.v
-MMSE_BENCH_RUNS := $(BENCH_RUNS)
+MMSE_BENCH_RUNS := $(BENCH_RUNS) loading
 MMSE_MAKE = $(MAKE) -C $(MMSE_SOURCE) FLOW=$(CURDIR)/$(MMSE) RUN_NAME=$(RUN_NAME) BENCH_RUNS="$(MMSE_BENCH_RUNS)" \
 	EM_IR=$(CURDIR)/build/signoff/$(TOP)_mmse/ir $(addprefix -o $(CURDIR)/$(MMSE)/,$(MMSE_BUILT))
 
