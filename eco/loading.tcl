@@ -286,8 +286,9 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK AND RESET OF THE ADDED FLOPS
-# Each added flop takes the leaf of its clock gate's tree nearest to it that has fewer than eight loads, and the
-# reset net of the nearest decoder register, so that no 1.0 leaf or reset net gains many loads.
+# Each added flop takes the leaf of its clock gate's tree nearest to it that has fewer than eight loads and lies
+# within 150 um, and the reset net of the nearest decoder register, so that no 1.0 leaf or reset net gains many
+# loads and no leaf wire grows long.
 proc clock_leaves {net} {
     while {1} {
         set driver "NULL"
@@ -329,27 +330,43 @@ dict for {name inst} $registers {
     if {[string match u_config_decoder.* $name] && [$inst findITerm RESET_B] ne "NULL"} { lappend decoder_flops $inst }
 }
 set clock_buffers {}
+set leaf_reach [expr {150 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+proc distance_to {net x y} {
+    lassign [net_driver_centre $net] nx ny
+    expr {abs($nx - $x) + abs($ny - $y)}
+}
 foreach flop $new_flops {
     lassign [centre $flop] x y
     set clock [$flop findITerm CLK]
+    set leaves [clock_leaves [$clock getNet]]
     set best {}
-    foreach leaf [clock_leaves [$clock getNet]] {
-        lassign [net_driver_centre $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y) + ([net_loads $leaf] >= 8 ? 1000000000 : 0)}]
+    foreach leaf [concat $leaves [lmap twin $clock_buffers { [$twin findITerm Y] getNet }]] {
+        set distance [distance_to $leaf $x $y]
+        if {[net_loads $leaf] >= 8 || $distance > $leaf_reach} continue
         if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
     }
-    set leaf [lindex $best 1]
-    if {[net_loads $leaf] >= 8} {
-        # Every leaf is full, so the nearest leaf's driver gets a twin on the same parent net.
-        set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-        set parent [[$driver findITerm A] getNet]
+    if {$best ne {}} {
+        set leaf [lindex $best 1]
+    } else {
+        # No leaf with room lies within reach, so a leaf driver gets a twin on its parent net, the parent with room
+        # nearest to the flop. The twin moves to the middle of its sinks below.
+        set best {}
+        foreach sibling $leaves {
+            set driver [lindex [lmap iterm [$sibling getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+            set parent [[$driver findITerm A] getNet]
+            if {[net_loads $parent] >= 8} continue
+            set distance [distance_to $sibling $x $y]
+            if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $driver $parent] }
+        }
+        if {$best eq {}} { error "eco: no parent net with room for a leaf driver near [$flop getName]" }
+        lassign $best distance driver parent
         set name "clkbuf_loading_[llength $clock_buffers]"
         set twin [odb::dbInst_create $block [$driver getMaster] $name]
         set leaf [odb::dbNet_create $block "clknet_loading_[llength $clock_buffers]"]
         $leaf setSigType CLOCK
         [$twin findITerm A] connect $parent
         [$twin findITerm Y] connect $leaf
-        $twin setLocation {*}[centre $flop]
+        $twin setLocation $x $y
         $twin setPlacementStatus PLACED
         lappend added $twin
         lappend clock_buffers $twin
@@ -367,6 +384,13 @@ foreach flop $new_flops {
     $reset disconnect
     $reset connect [lindex $best 1]
 }
+
+foreach twin $clock_buffers {
+    set sinks [lmap iterm [[[$twin findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? [centre [$iterm getInst]] : [continue]} }]
+    $twin setLocation [expr {round([tcl::mathop::+ {*}[lmap at $sinks { lindex $at 0 }]] / double([llength $sinks]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap at $sinks { lindex $at 1 }]] / double([llength $sinks]))}]
+}
+puts "eco: [llength $clock_buffers] leaf drivers added"
 
 # SCAN CHAINS
 # Each chain is walked from its scan input through scan data pins, buffers and inverters.

@@ -90,12 +90,16 @@ reason = "a sample beat carries I in bits 9..0, Q in 25..16 and, on a slot's fir
 # The exceptions are the ECO stage's list of touched 1.0 cells (build/mmse/loading_touched.txt), printed by
 # scripts/frozen_except.py: the gates of the two old word-0 checks that it removed, the registers whose inputs it
 # rewired or whose scan data now comes from an added flop, the registers behind the rewired word-0 gate, the added
-# flops, which are new clock sinks, and the leaf driver added beside a full leaf of the active copy's clock gate.
+# flops, which are new clock sinks, and the leaf drivers added where no leaf
+# of the copies' clock gates had room within 150 um.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 except = [
     "clkbuf_loading_0",
+    "clkbuf_loading_1",
+    "clkbuf_loading_2",
+    "clkbuf_loading_3",
     "u_config_decoder._491_",
     "u_config_decoder._500_",
     "u_config_decoder._501_",
