@@ -171,7 +171,7 @@ The plan of release 1.1, diagonal loading made as a functional ECO on the routed
    * - R3
      - The 1.0 ECO stage resizes any cell on a failing path, and new flops add sinks to 1.0 clock-gate outputs, possibly past the fanout limit of 8, so placement, logic and clock tree change outside the changed logic.
      - moderate
-     - Every 1.0 cell and net is held untouchable during repair, except the added cells and the nets that the change touched, and 1.0 cells stay locked while the added cells are placed. Each added flop takes the nearest leaf of its gate's tree with fewer than eight loads. The active copy's twelve leaves were full, so one leaf driver got a twin on its parent net. The stage lists every 1.0 cell and net it touched, and that list is the ``[frozen]`` table's ``except``.
+     - Every 1.0 cell and net is held untouchable during repair, except the added cells and the nets that the change touched, and 1.0 cells stay locked while the added cells are placed. Each added flop takes the nearest leaf of its gate's tree that has fewer than eight loads and lies within 150 um. Where none does, a leaf driver gets a twin on a parent net with room, placed among its sinks (four twins in r19). The stage lists every 1.0 cell and net it touched, and that list is the ``[frozen]`` table's ``except``.
      - the ECO configuration's ``frozen`` and ``electrical`` checks, and the clock skew and insertion delay of the ECO layout (r19)
    * - R4
      - A scan flop has one output, and the next chain flop's scan data input sits on that net, so moving all loads of a rewired flop routes the chain through the new logic and corrupts shifted bits whenever the logic's other inputs decode to an active case.
