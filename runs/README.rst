@@ -151,3 +151,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 708,082
+   * - r19
+     - release 1.1 ECO on the routed 1.0 database: 633 cells added, 13 removed, none moved or resized; partial sign-offs of every check but bench, lock, design and record pass, frozen with the stage's list as exceptions
+     - +0.429
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 715,973
