@@ -4,14 +4,48 @@ Integration notes
 
 Telluride-JD is delivered as one hard block, ``telluride_jd``, with one clock, one reset and three AXI4-Stream ports. These notes give what the chip needs around it. The ports, beat formats and stream rules are in the interface specification, and the floorplan and clocking in the specification.
 
-Every table below that holds a figure of the layout is written from the routed database by ``make integration-tables`` or ``make power-report`` and included here. Each names its run and the first 12 digits of the SHA-256 of the DEF or netlist it was read from, so a table that does not belong to the delivered layout can be seen at once.
+These notes describe release 1.1, which adds the diagonal loading to release 1.0 as an ECO on the 1.0 layout. The section Changes from release 1.0 lists what that means for the chip.
+
+Every table below that holds a figure of the layout is written from the routed database by ``make mmse-integration-tables`` (``make integration-tables`` and ``make power-report`` for release 1.0, into ``doc/generated/``) and included here. Each names its run and the first 12 digits of the SHA-256 of the DEF or netlist it was read from, so a table that does not belong to the delivered layout can be seen at once.
+
+Changes from release 1.0
+========================
+
+The ECO added 633 cells to the routed 1.0 layout and removed 13, and moved or resized none (run r19). For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.0
+   * - pins, pin order, outline, keep-out, supply stripes
+     - unchanged, and the same abstract outline
+     -
+   * - configuration word 0
+     - bits 25..18 and 30..26 carry the loading, bit 31 stays reserved (interface specification)
+     - bits 31..18 reserved
+   * - scan chains
+     - six of 605 and two of 604 flops, 4,838 in all
+     - seven of 600 and one of 599, 4,799 in all
+   * - clock insertion delay, mean over the registers
+     - 1.668 ns slow, 0.745 ns fast
+     - 1.660 ns slow, 0.742 ns fast
+   * - power at full load, typical corner
+     - 27.11 mW
+     - 27.07 mW
+   * - hand-off views
+     - new GDS, LEF, Liberty, netlist, SPEF, SDC and power report, from ``make mmse-handoff``
+     - ``make handoff``
+
+The timing models change within a few picoseconds, and the stand-alone SDCs name the reference register of the ECO layout. A stream made for release 1.0 leaves bits 31..18 of word 0 at zero and gets the outputs of release 1.0.
 
 Pins
 ====
 
 The sample stream enters on the west edge and the response and configuration stream on the south edge, between the two response banks. The soft decisions leave on the east edge below the keep-out. The clock, the reset, the test controls and the scan chains are on the north edge, just west of the keep-out and so next to the PLL.
 
-.. include:: generated/pins.rst
+.. include:: generated/mmse/pins.rst
 
 Port budgets
 ============
@@ -42,7 +76,7 @@ Clock
 
 The block's clock tree starts at the ``clk`` pin. Its insertion delay is the arrival of the clock at the registers' clock pins, counted from the pin.
 
-.. include:: generated/clock.rst
+.. include:: generated/mmse/clock.rst
 
 - The arrivals lie midway between the early and the late arrival of the 5% derates, with the parasitics extracted from the routed layout.
 - The port budgets count from the mean over the registers. The chip must therefore clock its own launch and capture registers of the three streams at the arrival of the ``clk`` pin plus that mean, at each corner.
@@ -66,35 +100,35 @@ Power grid
 
 The block's supply pins are TopMetal1 stripes across the core. The chip's grid must strap to every stripe of both nets from TopMetal2, which the block leaves free.
 
-.. include:: generated/supply.rst
+.. include:: generated/mmse/supply.rst
 
-The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
+The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16 for release 1.0 and again 0.064% (0.768 mV) in run r19 for release 1.1. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
 
 Power
 =====
 
 Power is measured on the final netlist with its extracted parasitics, from the testbench's activity in each load's window (the windows are defined in the specification, section Power).
 
-.. include:: generated/power.rst
+.. include:: generated/mmse/power.rst
 
 - The clock tree is the clock group of the timing tool's power report: the clock buffers, inverters and clock gates, with the switching power of the nets they drive. That includes the load of every register and SRAM clock pin. The registers' own clock power is counted in their standard cells, and the SRAMs' in the SRAMs.
 - Standard cells include the clock tree, and the total is the standard cells and the SRAMs.
 - Glitch power is not counted, because the simulation has no cell delays. No figure is given at the slow or fast corner.
-- ``make power-report`` writes the same figures into the hand-off as ``build/power/handoff_power.rpt``, with the SHA-256 of the netlist and the SPEF that were measured.
+- ``make mmse-power-report`` writes the same figures into the hand-off of release 1.1 (``make power-report`` for 1.0), with the SHA-256 of the netlist and the SPEF that were measured.
 
 Keep-out
 ========
 
 The north-east corner is kept for the chip's PLL, which can use every metal layer there.
 
-.. include:: generated/keepout.rst
+.. include:: generated/mmse/keepout.rst
 
 Test
 ====
 
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz.
 
-.. include:: generated/scan.rst
+.. include:: generated/mmse/scan.rst
 
 - ``scan_en`` and ``test_mode`` are held high during shift. ``test_mode`` stays high through capture, so that the tester controls the asynchronous clears through ``rst_n``, and ``scan_en`` is low in capture. Both are held low in functional operation.
 - The reset paths of test mode, from the pin straight to every flop, are timed for one shift period (40 ns) only, so a capture at the functional clock must hold ``rst_n`` steady.
@@ -110,7 +144,7 @@ The seven SRAMs have no test access. Their wrappers tie every BIST input of the 
 Known weaknesses
 ================
 
-Each row is known and accepted in release 1.0. The block is signed off in run r17, which rebuilt the layout of r16 bit for bit, so the figures of r16 hold for it.
+Each row is known and accepted in release 1.1, as it was in release 1.0. Release 1.0 is signed off in run r17, which rebuilt the layout of r16 bit for bit, and release 1.1 was laid out in run r19.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +168,8 @@ Each row is known and accepted in release 1.0. The block is signed off in run r1
      - lines 99.3%, branches 96.1%
      - r16, r17
    * - Mutants of the testbench survive. Three are proved equivalent by their unit alone, and nine rest on arguments from reading the RTL.
-     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20)
-     - r13, r16, r17
+     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20), on release 1.1's RTL 29 of 30 and 15 of 20 with the same survivors
+     - r13, r16, r17, r19
    * - The probes from random power-up states are samples, and they preset the last synchroniser flop, because the simulators clear on the edge of the reset.
      - RTL 150 of 150, final netlist 11 of 11
      - r12, r16, r17
@@ -143,7 +177,7 @@ Each row is known and accepted in release 1.0. The block is signed off in run r1
 Hand-off views
 ==============
 
-``make`` builds every view of the hand-off from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16, which the release run r17 rebuilt bit for bit.
+The views of release 1.1 come from ``make mmse-handoff``, which builds, checks and collects them from the ECO layout in ``build/mmse/work/handoff/``, in the same way and with the same names as those of release 1.0 below. ``make`` builds every view of release 1.0 from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16, which the release run r17 rebuilt bit for bit.
 
 .. list-table::
    :header-rows: 1
