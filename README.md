@@ -2,9 +2,9 @@
 
 Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a base station. For each uplink slot it buffers the samples of eight receive antennas, takes the combined code-and-channel responses of up to eight users, and returns 8-bit soft decisions for every active user. It runs on one 115 MHz clock and is laid out flat on IHP SG13G2 with seven single-port SRAMs, four complex multiply-accumulate lanes and a binary16 Cholesky and substitution unit.
 
-![Routed layout (run r17, release 1.0)](runs/r17_routed.png)
+![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: signed off; release 1.0 is made from commit 1cd0370.** From a clean checkout of that commit with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
+**Status: release 1.0 is signed off and made from commit 1cd0370. Release 1.1, which adds diagonal loading (the MMSE form of the detector) as an ECO on the 1.0 layout, is laid out and has passed every check of its sign-off in partial runs (r19), but not yet one whole `make signoff`, so it is not signed off.** Release 1.0: From a clean checkout of that commit with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
 
 ## Targets
 
@@ -28,14 +28,41 @@ All figures are from the release run r17 unless the run column says otherwise; r
 | utilization at the floorplan | 53% | 53.2%, 55.2% after routing | r17 |
 | DRC, LVS, router markers | none | 0, clean, 0 | r17 |
 
+## Release 1.1
+
+Release 1.1 solves the MMSE system instead of the zero-forcing one. Configuration word 0 carries a loading L = m * 2^e (m in bits 25..18, e in bits 30..26, at most 18), which is added to the real part of every diagonal sum R0[l][l] before the block exponent (specification, Correlation blocks). With m = 0 the soft decisions are those of release 1.0 bit for bit. The change is made as a functional ECO on the routed 1.0 database, as a chip team makes a late change to a signed-off block:
+
+- The 1.0 RTL, model, testbench, constraints and flow are unchanged, and `make` rebuilds the 1.0 layout bit for bit (`make check-release-1.0` holds its DEF to the SHA-256 of r17).
+- `eco/loading.patch` changes the RTL, the model and the testbench. Make applies it to a copy of the project in `build/mmse/src`, which the ECO's synthesis, testbench and sign-off read.
+- `eco/loading.tcl` adds the logic of `eco/loading_logic.sv`, synthesised alone, to the routed 1.0 database: 569 cells with 39 scan flops spread over the eight chains, 4 clock leaf drivers and 60 repair buffers, with 13 old gates removed and no 1.0 cell moved or resized. It lists every 1.0 cell and net it touched, and that list is the `[frozen]` table's exceptions in `signoff/telluride_jd_mmse.toml`, the ECO's sign-off configuration (run r19).
+- Pins, outline, keep-out and supply stripes are unchanged. The chains grow from 600 to 605 flops at most, and power at full load from 27.07 to 27.11 mW (integration notes, Changes from release 1.0).
+
+| target | limit | release 1.1 (r19) | release 1.0 (r17) |
+|---|---|---|---|
+| setup, slow corner, func and shift | slack >= 0 | +0.429 ns, +26.107 ns | +0.429 ns, +26.146 ns |
+| hold, slow and fast | slack >= 0 | +0.274 ns, +0.108 ns | +0.263 ns, +0.104 ns |
+| slot time, eight users | at most 40,000 cycles | 36,628 cycles | 36,628 cycles |
+| idle and partial-load power | at most 15% and 45% | 9.0%, 22.5% | 9.0%, 22.5% |
+| flops behind clock gates | at least 90% | 98.4% | 98.4% |
+| static IR drop | at most 3% | 0.064% | 0.064% |
+| clock skew, insertion delay, worst clock slew | | 0.281 ns, 1.667 ns, 81 ps | 0.278 ns, 1.660 ns, 61 ps |
+| scan chains | within one flop of each other | 604 and 605 flops | 599 and 600 flops |
+| cells added, removed, moved, resized by the ECO | added at most 960 (twice the estimate), none moved or resized | 633, 13, 0, 0 | |
+| coverage, mutants | 90%, 85% and 70% | 99.3% and 96.1%, 29 of 30 and 15 of 20 | 99.3% and 96.1%, 28 of 30 and 15 of 20 |
+| DRC, LVS | none | 0, clean | 0, clean |
+
+Power and the mutant figures of 1.1 were measured on the first ECO layout of r19, which had one added clock leaf driver instead of four.
+
+To build the views of each release: `make handoff` writes those of 1.0 into `build/handoff/`, and `make mmse-layout mmse-handoff` those of 1.1 into `build/mmse/work/handoff/`. `make mmse-TARGET` runs any project target on the patched copy and the ECO layout (for example `make mmse-sim`, `make mmse-check-scan`), and `make loading-slack` times the candidate places of the add on both layouts.
+
 ## Using it
 
 The design needs the installed tools (see `tools/README.rst` for which tool runs each step), IHP SG13G2 in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files in `$FLOW_HOME`, plus the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make signoff` | the whole flow, the whole sign-off and the project's own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states); 2 h 42 min from a clean checkout in r17, where the release run shared the cores for 24 minutes |
+| `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check, then the ECO configuration's lock, design and testbench checks and the patched model's self-test |
+| `make signoff` | both releases: the 1.0 flow and the ECO, each release's whole sign-off, and the project's own checks on each layout, the two releases side by side. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks but the timing agreement, on the patched copy and the ECO layout. 1.0 alone took 2 h 42 min from a clean checkout in r17 |
 | `make` | the whole flow from synthesis through the ECO stage to GDS, the abstract LEF, the stand-alone SDCs and the Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
@@ -60,6 +87,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `tools/` | everything that names the tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
+| `eco/` | the release 1.1 ECO: the patch of the RTL, model and testbench, the added logic, its constraints, the ECO stage and its picture script |
 | `runs/` | the run table and a record of each run |
 
 ## Release 1.0
