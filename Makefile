@@ -330,6 +330,7 @@ signoff: layout mmse-layout mmse-synth
 
 .PHONY: signoff-release-1.0 signoff-release-1.1
 signoff-release-1.1: mmse-layout mmse-synth
+	$(MAKE) check-frozen-except check-frozen-except-fault
 	$(MAKE) mmse-checks
 	$(MAKE) mmse-integration-tables
 	$(SIGNOFF_LOCK) signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)

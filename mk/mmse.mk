@@ -199,3 +199,20 @@ check-release-1.0-fault: $(FINAL_DEF)
 	{ echo '# a line that release 1.0 does not have'; cat $(FINAL_DEF); } > $(MMSE)/changed_1.0.def
 	$(call expect_failure,echo "$(RELEASE_1_0_DEF_SHA256)  $(MMSE)/changed_1.0.def" | sha256sum --check --status,\
 		the release 1.0 check)
+
+# FROZEN EXCEPTIONS
+# The [frozen] exceptions of the ECO configuration must be exactly what scripts/frozen_except.py prints from the
+# ECO stage's list of touched 1.0 cells. The bad input is the configuration with its first exception dropped.
+MMSE_EXCEPT = sed -n '/^except = \[/,/^\]/p' $(1) | sed '1d;$$d;s/",*$$/",/'
+
+.PHONY: check-frozen-except check-frozen-except-fault
+check-frozen-except: $(MMSE)/9_eco.odb signoff/$(TOP)_mmse.toml scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(MMSE)/loading_touched.txt > $(MMSE)/except_listed.txt
+	$(call MMSE_EXCEPT,signoff/$(TOP)_mmse.toml) > $(MMSE)/except_configured.txt
+	diff $(MMSE)/except_listed.txt $(MMSE)/except_configured.txt
+	@echo "frozen exceptions: $$(wc -l < $(MMSE)/except_listed.txt) entries, as the ECO stage listed them"
+
+check-frozen-except-fault: check-frozen-except
+	awk '/^except = \[/ { print; getline; next } { print }' signoff/$(TOP)_mmse.toml > $(MMSE)/except_dropped.toml
+	$(call MMSE_EXCEPT,$(MMSE)/except_dropped.toml) > $(MMSE)/except_dropped.txt
+	$(call expect_failure,diff -q $(MMSE)/except_listed.txt $(MMSE)/except_dropped.txt,the exception check)
