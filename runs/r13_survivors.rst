@@ -99,8 +99,8 @@ Commands
    make check-slot-fault SIM_THREADS=3
    make mutant-proofs PROOF_WALL=180        (FIGURE mutant_proofs_open 9, fails)
    make mutant-proof-fault
-   fault_numbers_seven_apart sequencer        exit 1,    1 s  Verdict: NOT-EQUIVALENT
-   [eqcheck] Found difference for PO: responses_release (index 0)
+
+The fault case ended in 1 s with the sequencer found not equivalent, its first difference on the output ``responses_release``. The checker's own lines are kept in ``tools/logs/r13_survivors.txt``.
 
 The figures before the change come from the same two commands on the committed testbench of r11.
 
