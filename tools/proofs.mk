@@ -10,6 +10,8 @@
 #
 # A memory ignores its address, data and mask pins while its enable is low, so both copies take these pins
 # through a mask of the enable. Without it a counter that moves while its memory is idle reads as a difference.
+# A lane likewise ignores its operands and their first and last flags without operand_valid, and a boxed lane
+# gets them through the same kind of mask.
 PROOF_DIR := build/proofs
 PROOF_THREADS := 3
 PROOF_WALL := 600
@@ -32,8 +34,13 @@ PROOF_CASES := slot_gate_open:sequencer:sequencer:none \
                release_ignored:response_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
                user_count_always:factor_unit:$(TOP):$(PROOF_FP16)+mac_lane+output_unit+transform_unit+lane_feed
 
-# a real fault, which the checker must find
-PROOF_FAULT := fault_numbers_seven_apart:sequencer:sequencer:none
+# An unchanged copy of the RTL with the boxes of the ingress cases. It must be proved before a block-level
+# case can say anything.
+PROOF_CONTROL := control:none:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed
+
+# real faults, which the checker must find, in a unit alone and in the block
+PROOF_FAULTS := fault_numbers_seven_apart:sequencer:sequencer:none \
+                fault_odd_antenna_base:sample_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed
 
 define newline
 
@@ -41,30 +48,34 @@ define newline
 endef
 
 proof_field = $(word $(2),$(subst :, ,$(1)))
+proof_entry = $(filter $(1):%,$(PROOF_CASES) $(PROOF_CONTROL) $(PROOF_FAULTS))
+proof_names = $(foreach case,$(1),$(call proof_field,$(case),1))
 
 PROOF_HARNESSES := $(wildcard tests/cases/proof_*.sv)
 
-$(PROOF_DIR)/rtl.stamp: $(RTL) $(RTL_INCLUDES) $(PROOF_HARNESSES) tests/cases/proof_idle_macro_pins.sed tools/proofs.mk
+$(PROOF_DIR)/rtl.stamp: $(RTL) $(RTL_INCLUDES) $(PROOF_HARNESSES) tests/cases/proof_idle_macro_pins.sed \
+		tests/cases/proof_idle_lane_operands.sed tools/proofs.mk
 	rm -rf $(PROOF_DIR)/rtl
 	mkdir -p $(PROOF_DIR)/rtl
 	cp $(RTL) $(RTL_INCLUDES) $(PROOF_HARNESSES) $(PROOF_DIR)/rtl/
 	$(foreach wrapper,$(PROOF_WRAPPERS),sed -f tests/cases/proof_idle_macro_pins.sed $(wrapper) > $(PROOF_DIR)/$(wrapper);)
+	sed -f tests/cases/proof_idle_lane_operands.sed rtl/$(TOP).sv > $(PROOF_DIR)/rtl/$(TOP).sv
 	touch $@
 
-# $(call prove_mutant,CASE,FILE,MODULE,BOXES) leaves the checker's exit status in $(PROOF_DIR)/CASE/status
+# $(call prove_mutant,CASE,FILE,MODULE,BOXES) leaves the checker's exit status in $(PROOF_DIR)/CASE/status. The
+# control case has no script and proves the unchanged copy.
 define prove_mutant
 rm -rf $(PROOF_DIR)/$(1)
 mkdir -p $(PROOF_DIR)/$(1)/in
 cp -r $(PROOF_DIR)/rtl $(PROOF_DIR)/$(1)/rtl
-sed -f tests/cases/mutant_$(1).sed $(PROOF_DIR)/rtl/$(2).sv > $(PROOF_DIR)/$(1)/rtl/$(2).sv
-if cmp -s $(PROOF_DIR)/rtl/$(2).sv $(PROOF_DIR)/$(1)/rtl/$(2).sv; then echo "$(1): the script changes nothing"; exit 1; fi
+$(if $(filter none,$(2)),,sed -f tests/cases/mutant_$(1).sed $(PROOF_DIR)/rtl/$(2).sv > $(PROOF_DIR)/$(1)/rtl/$(2).sv
+if cmp -s $(PROOF_DIR)/rtl/$(2).sv $(PROOF_DIR)/$(1)/rtl/$(2).sv; then echo "$(1): the script changes nothing"; exit 1; fi)
 gatesyn ref --top $(3) --threads $(PROOF_THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -I $(PROOF_DIR)/rtl \
 	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) \
 	-o $(PROOF_DIR)/$(1)/in/reference.v $(addprefix $(PROOF_DIR)/rtl/,$(notdir $(RTL) $(PROOF_HARNESSES))) \
 	> $(PROOF_DIR)/$(1)/reference.log 2>&1
-gatesyn --top $(3) --threads $(PROOF_THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --same-polarity --registers keep \
-	--boxes-by-parameters $(foreach box,$(filter-out none,$(subst +, ,$(4))),--blackbox $(box)) \
-	--stages $(PROOF_DIR)/$(1)/in/hints -I $(PROOF_DIR)/$(1)/rtl -o $(PROOF_DIR)/$(1)/in/mutant.v \
+PROOF_THREADS=$(PROOF_THREADS) gatesyn tools/proof_synth.tcl $(PROOF_DIR)/$(1)/in/mutant.v $(PROOF_DIR)/$(1)/in/hints $(3) \
+	$(PROOF_DIR)/$(1)/rtl '$(filter-out none,$(subst +, ,$(4)))' '$(SLOW_LIBS)' \
 	$(addprefix $(PROOF_DIR)/$(1)/rtl/,$(notdir $(RTL) $(PROOF_HARNESSES))) > $(PROOF_DIR)/$(1)/synth.log 2>&1
 printf '%s\n' \
 	"input_paths:" \
@@ -88,24 +99,35 @@ printf '%s\n' \
 	"threads: $(PROOF_THREADS)" \
 	"budget_wall_s: $(PROOF_WALL)" \
 	"report_json: report.json" \
+	"trace_vcd: trace.vcd" \
 	"log_file: eqcheck.log" > $(PROOF_DIR)/$(1)/job.yaml
 cd $$(realpath $(PROOF_DIR)/$(1)); SECONDS=0; status=0; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
-	echo $$status > status; printf '%-24s %-16s exit %s, %4d s  %s\n' $(1) $(3) $$status $$SECONDS \
+	echo $$status > status; printf '%-26s %-20s exit %s, %4d s  %s\n' $(1) $(3) $$status $$SECONDS \
 	"$$(grep -m1 -o 'Verdict: [A-Z-]*' eqcheck.out)"
 endef
 
-.PHONY: mutant-proofs mutant-proof-fault
+.PHONY: mutant-proofs mutant-proof-control mutant-proof-fault
 
-# Every case must be proved (exit 0). No answer (exit 2) counts as a failure.
-mutant-proofs: $(PROOF_DIR)/rtl.stamp $(foreach case,$(PROOF_CASES),tests/cases/mutant_$(call proof_field,$(case),1).sed)
-	$(foreach case,$(PROOF_CASES),$(call prove_mutant,$(call proof_field,$(case),1),$(call proof_field,$(case),2),$(call proof_field,$(case),3),$(call proof_field,$(case),4))$(newline))
-	failed=0; for case in $(foreach case,$(PROOF_CASES),$(call proof_field,$(case),1)); do \
+# Each case is a target of its own, so that make -j2 runs two proofs at once. A case runs again at every call,
+# because its budget, and not only its inputs, decides the outcome.
+$(PROOF_DIR)/%/status: $(PROOF_DIR)/rtl.stamp tools/proof_synth.tcl FORCE
+	$(call prove_mutant,$*,$(call proof_field,$(call proof_entry,$*),2),$(call proof_field,$(call proof_entry,$*),3),$(call proof_field,$(call proof_entry,$*),4))
+
+# The unchanged copy must be proved (exit 0).
+mutant-proof-control: $(PROOF_DIR)/control/status
+	test "$$(cat $<)" = 0
+	@echo "mutant proof control: the unchanged copy is equivalent at block level"
+
+# Every case must be proved (exit 0), and the control with them. No answer (exit 2) counts as a failure.
+mutant-proofs: mutant-proof-control $(foreach case,$(call proof_names,$(PROOF_CASES)),$(PROOF_DIR)/$(case)/status)
+	failed=0; for case in $(call proof_names,$(PROOF_CASES)); do \
 		test "$$(cat $(PROOF_DIR)/$$case/status)" = 0 || failed=$$((failed + 1)); \
 	done; echo "FIGURE mutant_proofs_open $$failed"; test $$failed -eq 0
 
-# The fault must be found not equivalent (exit 1).
-mutant-proof-fault: $(PROOF_DIR)/rtl.stamp tests/cases/mutant_$(call proof_field,$(PROOF_FAULT),1).sed
-	$(call prove_mutant,$(call proof_field,$(PROOF_FAULT),1),$(call proof_field,$(PROOF_FAULT),2),$(call proof_field,$(PROOF_FAULT),3),$(call proof_field,$(PROOF_FAULT),4))
-	test "$$(cat $(PROOF_DIR)/$(call proof_field,$(PROOF_FAULT),1)/status)" = 1
-	grep -m 1 'Found difference' $(PROOF_DIR)/$(call proof_field,$(PROOF_FAULT),1)/eqcheck.out
-	@echo "mutant proof fault: the changed pairing rule was found, as expected"
+# Each fault must be found not equivalent (exit 1).
+mutant-proof-fault: $(foreach case,$(call proof_names,$(PROOF_FAULTS)),$(PROOF_DIR)/$(case)/status)
+	for case in $(call proof_names,$(PROOF_FAULTS)); do \
+		test "$$(cat $(PROOF_DIR)/$$case/status)" = 1; \
+		grep -m 1 'Found difference' $(PROOF_DIR)/$$case/eqcheck.out; \
+	done
+	@echo "mutant proof fault: the changed pairing rule and the shifted sample address were found, as expected"
