@@ -151,3 +151,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 708,082
+   * - r18
+     - block-level mutant proofs: the unchanged copy proved and a seeded fault found; 8 block-level survivors without an answer in 600 s each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
