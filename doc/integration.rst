@@ -133,9 +133,9 @@ Each row is known and accepted in release 1.0. The block is signed off in run r1
    * - Coverage leaves the binary16 zero-times-infinity case unreached, and two factor-unit branches that no user count reaches.
      - lines 99.3%, branches 96.1%
      - r16, r17
-   * - Mutants of the testbench survive. Three are proved equivalent by their unit alone, and nine rest on arguments from reading the RTL.
-     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20)
-     - r13, r16, r17
+   * - Mutants of the testbench survive. Three are proved equivalent by their unit alone. The block-level proofs now hold an unchanged copy of the RTL, but the eight survivors that need the block, and one of the factor unit, gave no answer within 600 s each and rest on arguments from reading the RTL. None showed a difference.
+     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20); 3 of 12 survivors proved
+     - r13, r16, r17, r18
    * - The probes from random power-up states are samples, and they preset the last synchroniser flop, because the simulators clear on the edge of the reset.
      - RTL 150 of 150, final netlist 11 of 11
      - r12, r16, r17

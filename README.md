@@ -84,7 +84,22 @@ The integration notes (`doc/integration.rst`) give the pins, supply stripes, kee
 ## Known weaknesses
 
 - The block has 41,579 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r16, r17). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept (r01). Five and six lanes are not implemented.
-- Mutants: the default draw leaves 2 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r13, r16, r17). Three of the twelve are proved equivalent by their unit alone (`make mutant-proofs`): the sequencer's slot gate forced open, the factor unit's redundant clear of `fetch` and its `flight_valid` without reset. The other nine, clock-gate enables forced on, flops without reset, a stale read item, a chip-word bit that only filter steps read and a release seen one cycle late, rest on arguments from reading the RTL, because the equivalence checker decides nothing yet at the level of the block, where eight of them need their surroundings. The sign-off keeps a mutant with a reason only for a whole module, so the proved ones still count as survivors.
+- Mutants: the default draw leaves 2 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r13, r16, r17). `make mutant-proofs` compares each survivor with the RTL. Since r18 the block-level setup proves an unchanged copy of the RTL (`make mutant-proof-control`, 3 s) and finds a shifted sample address, but none of the eight survivors that need the block was decided within 600 s, and no difference was seen in any of them. They rest on arguments from reading the RTL (`runs/r13_survivors.rst`). The sign-off keeps a mutant with a reason only for a whole module, so the proved ones still count as survivors.
+
+| mutant (draw) | change | proof | run |
+|---|---|---|---|
+| 90 (default) | sequencer's `slot_active` stuck at 1 | equivalent, sequencer alone, 2 s | r13, r18 |
+| 92 (default) | factor unit keeps `fetch` in its diagonal state | equivalent, factor unit alone, 20 s | r13, r18 |
+| 108 (seed 2) | factor unit's `flight_valid` without reset | equivalent, factor unit alone, 20 s | r13, r18 |
+| 27 (default) | factor unit's `slice` without reset | no answer, factor unit alone, 310 s | r13, r18 |
+| 15 (default) | transform unit's gate test enable stuck at 1 | no answer, block, 510 s | r18 |
+| 97 (default) | lane feed's `feed_active` stuck at 1 | no answer, block, 508 s | r18 |
+| 103 (default) | `samples_ready` without reset | no answer, block, 512 s | r18 |
+| 104 (default) | output unit's `sums_ready` without reset | no answer, output unit behind the reset synchroniser, 555 s | r18 |
+| 23 (seed 2) | transform unit's `read_access` without reset | no answer, block, 517 s | r18 |
+| 31 (seed 2) | `chip_word` bit 5 set in a correlation step | no answer, block, 516 s | r18 |
+| 94 (seed 2) | `responses_ready` ignores the release for one cycle | no answer, block, 490 s | r18 |
+| 112 (seed 2) | factor unit loads its user count in every state | no answer, block, 511 s | r18 |
 - The probes from random power-up states sample 150 RTL starts and 11 netlist starts, and they preset the last synchroniser flop, because the simulators clear flops on the edge of the reset and not on its level (specification, Verification).
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
