@@ -151,6 +151,14 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 708,082
+   * - r18
+     - block-level mutant proofs: the unchanged copy proved and a seeded fault found; 8 block-level survivors without an answer in 600 s each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r19
      - release 1.1 ECO on the routed 1.0 database: 633 cells added, 13 removed, none moved or resized; partial sign-offs of every check but bench, lock, design and record pass, frozen with the stage's list as exceptions
      - +0.429
