@@ -141,8 +141,8 @@ A reading of the slot numbering after the RTL freeze found one more case, whose 
    * - 20
      - Mutants of the sign-off's two draws survived the testbench (12 in all), with arguments from reading only.
      - minor (verification)
-     - Each survivor has a script that makes its mutated copy, and ``make mutant-proofs`` compares it with the RTL. Three are proved equivalent by their unit alone. The other nine need the block around their unit, where the equivalence checker decides nothing yet, and stay open with their reasons (README, Known weaknesses).
-     - r13
+     - Each survivor has a script that makes its mutated copy, and ``make mutant-proofs`` compares it with the RTL. Three are proved equivalent by their unit alone. Since r18 the block-level comparison proves an unchanged copy of the RTL and finds a seeded fault, but the eight survivors that need the block gave no answer within 600 s each, and they stay open with their reasons (README, Known weaknesses).
+     - r13, r18
 
 Release 1.1
 ===========
