@@ -20,6 +20,87 @@ set file [open $source]
 set lines [split [string trimright [read $file]] \n]
 close $file
 
+# PORT REGISTERS AND THEIR CLOCK GATES
+# The registers at the stream pins, reached from each pin through buffers and inverters only, and the clock gates
+# on their clock paths.
+set block [ord::get_db_block]
+proc passes {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]}
+}
+proc register {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" && ![string match *lgcp* [[$inst getMaster] getName]]}
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match s_samples_* [$bterm getName]] && ![string match s_resp_* [$bterm getName]] \
+            && ![string match m_soft_* [$bterm getName]]} continue
+    set frontier [list [$bterm getNet]]
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$bterm getIoType] eq "INPUT" && [$iterm isOutputSignal]} continue
+            if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            if {[register $inst]} {
+                dict set port_registers [$inst getName] $inst
+            } elseif {[passes $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] != [$iterm isOutputSignal] && [$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                        lappend frontier [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+proc clock_gates {clock_pin} {
+    set gates {}
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} break
+        if {[string match *lgcp* [[$driver getMaster] getName]]} {
+            lappend gates [$driver getName]
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $gates
+}
+set port_gates {}
+dict for {name inst} $port_registers {
+    foreach gate [clock_gates [$inst findITerm CLK]] { dict set port_gates $gate 1 }
+}
+puts "port registers: [dict size $port_registers], behind [dict size $port_gates] clock gates"
+
+# A register behind a clock gate that also clocks port registers shares their clock path below that gate, and the
+# timer's removal of common-path pessimism then credits the port paths with that share, which the mean arrival
+# does not. Such a register is passed over for the one nearest the mean at both corners among the registers that
+# share no clock gate with a port register.
+proc shares_port_gate {pin} {
+    foreach gate [clock_gates [sta::sta_to_db_pin $pin]] {
+        if {[dict exists $::port_gates $gate]} { return 1 }
+    }
+    return 0
+}
+proc apart_reference {clock} {
+    set off {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set mean [::clock_arrival::mean $pins]
+        dict for {pin time} $pins {
+            if {![info exists ::shared($pin)]} { set ::shared($pin) [shares_port_gate $pin] }
+            if {!$::shared($pin)} { dict lappend off $pin [expr {abs($time - $mean)}] }
+        }
+    }
+    if {![dict size $off]} { error "every register of $clock shares a clock gate with a port register" }
+    set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
 # REFERENCE REGISTERS
 # Each budget variable set from at_mean_arrival becomes the clock pin that it names in this layout.
 set references {}
@@ -30,6 +111,10 @@ foreach line $lines {
         error "at_mean_arrival $clock gave '$words', with no register to count from"
     }
     set pin [lindex $words 3]
+    if {[shares_port_gate $pin]} {
+        puts "reference: [get_full_name $pin] shares a clock gate with port registers and is passed over"
+        set pin [apart_reference $clock]
+    }
     set comment {}
     foreach corner {slow fast} {
         set mean [mean_clock_arrival $clock $corner]
