@@ -208,7 +208,7 @@ Constraints
 
 The SDCs in ``constraints/`` are the source. They count every port budget from the mean clock arrival at the block's registers through the sign-off command's procedures, which the chip's team does not have. The hand-off SDCs are built from them on the routed layout and call SDC commands only:
 
-- The procedure call is replaced by one register's clock pin, given to ``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. The register is the one nearest the mean arrival at both corners, and a comment in the file gives its arrival and the mean at each corner.
+- The procedure call is replaced by one register's clock pin, given to ``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. The register is the one nearest the mean arrival at both corners among those that share no clock gate with a port register, and a comment in the file gives its arrival and the mean at each corner. A register behind the gate of port registers shares their clock path below it, and the timer's removal of common-path pessimism then gave the output paths 53 ps more hold slack than the mean arrival does (ECO layout, r20).
 - In r16 that is ``g_lane[2].u_mac_lane.product_ii[12]$_DFFE_PP_/CLK``, clocked 1.661 ns after ``clk`` at the slow corner (0.47 ps after the mean) and 0.742 ns after it at the fast corner (0.26 ps after the mean). The name is the flat netlist's escaped name and stands in braces.
 - The reference register can change with every layout, so the hand-off SDCs must come from the same layout as the netlist and SPEF. ``make`` rebuilds them whenever the layout changes.
 - A timer without ``-reference_pin`` can count the budgets from the clock instead by adding the reference's arrival at the corner that it times to every input and output delay.
