@@ -123,3 +123,15 @@ Partial sign-off runs on the ECO layouts, each with its own ``--out``: equiv, rt
 Own checks on the ECO layout, run in the patched copy (``make mmse-TARGET``): scan shift 8 of 8 chains with 604 and 605 flops, and its four bad netlists failing, among them a new one with chains of one and three flops; four-state reset 0 unknown outputs on RTL and netlist; hand-off views and stand-alone constraints; power 9.0% idle (1.77 of 19.63 mW) and 22.5% partial (6.11 of 27.11 mW), gated flops 98.4%, at the typical corner with seed 1, on the layout with one twin.
 
 Not run here: the whole sign-off of either release, the power-up probes and the electromigration check of the ECO layout, which r20 runs.
+
+Checks on release 1.1's RTL
+===========================
+
+- ``signoff run signoff/telluride_jd_mmse.toml --only mutants --seed 2`` (the second draw, its own ``--out``): 28 of 30 and 17 of 20 caught, as on 1.0. The survivors are 23 and 31 of the whole draw, and 94, 108 and 111 of the control draw. Mutant 111 is new, because the patch moved the lines that the draw picks: ``(state == TAPS)`` of the response port's ``frame_active`` forced to 0. The state only matters through ``current``, which takes the decoder's verdict without a clock, so no port shows the missing clock edge in the bench. Its proof is in r21.
+- ``make mmse-sim-four-state``: all thirteen testbench runs pass in the four-state simulator, ``loading`` in 15.7 s.
+
+::
+
+   loading          pass   15.7 s
+   malformed        pass   14.5 s
+   pivot            pass    4.4 s
