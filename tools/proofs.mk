@@ -19,7 +19,9 @@ PROOF_WRAPPERS := rtl/sram_512x64.sv rtl/sram_512x32.sv
 
 # case, the RTL file that its script changes, the module that is compared, and the units that stay boxes in
 # both designs, joined by +. A box's inputs are compared in every cycle and its outputs are taken as equal, so
-# a unit that the script leaves alone can be boxed to keep the proof small.
+# a unit that the script leaves alone can be boxed to keep the proof small. A harness in tests/cases/proof_*.sv
+# puts a unit beside the neighbour that drives it. The response port alone lets received_error change in any
+# cycle, while the decoder changes it only after a word 0, so frame_tap_state_off runs with the decoder.
 PROOF_FP16 := fp16_add+fp16_multiply+rsqrt_unit
 PROOF_CASES := slot_gate_open:sequencer:sequencer:none \
                diagonal_fetch_kept:factor_unit:factor_unit:$(PROOF_FP16) \
@@ -32,14 +34,16 @@ PROOF_CASES := slot_gate_open:sequencer:sequencer:none \
                samples_ready_unreset:sample_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
                sums_ready_unreset:output_unit:proof_output_reset:none \
                release_ignored:response_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed \
-               user_count_always:factor_unit:$(TOP):$(PROOF_FP16)+mac_lane+output_unit+transform_unit+lane_feed
+               user_count_always:factor_unit:$(TOP):$(PROOF_FP16)+mac_lane+output_unit+transform_unit+lane_feed \
+               frame_tap_state_off:response_ingress:proof_response_decoder:none
 
 # An unchanged copy of the RTL with the boxes of the ingress cases. It must be proved before a block-level
 # case can say anything.
 PROOF_CONTROL := control:none:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed
 
-# real faults, which the checker must find, in a unit alone and in the block
+# real faults, which the checker must find, in a unit alone, in the response harness and in the block
 PROOF_FAULTS := fault_numbers_seven_apart:sequencer:sequencer:none \
+                fault_frame_config_off:response_ingress:proof_response_decoder:none \
                 fault_odd_antenna_base:sample_ingress:$(TOP):factor_unit+mac_lane+output_unit+transform_unit+lane_feed
 
 define newline
@@ -102,7 +106,7 @@ printf '%s\n' \
 	"trace_vcd: trace.vcd" \
 	"log_file: eqcheck.log" > $(PROOF_DIR)/$(1)/job.yaml
 cd $$(realpath $(PROOF_DIR)/$(1)); SECONDS=0; status=0; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
-	echo $$status > status; printf '%-26s %-20s exit %s, %4d s  %s\n' $(1) $(3) $$status $$SECONDS \
+	echo $$status > status; printf '%-26s %-22s exit %s, %4d s  %s\n' $(1) $(3) $$status $$SECONDS \
 	"$$(grep -m1 -o 'Verdict: [A-Z-]*' eqcheck.out)"
 endef
 
@@ -130,4 +134,4 @@ mutant-proof-fault: $(foreach case,$(call proof_names,$(PROOF_FAULTS)),$(PROOF_D
 		test "$$(cat $(PROOF_DIR)/$$case/status)" = 1; \
 		grep -m 1 'Found difference' $(PROOF_DIR)/$$case/eqcheck.out; \
 	done
-	@echo "mutant proof fault: the changed pairing rule and the shifted sample address were found, as expected"
+	@echo "mutant proof fault: the changed pairing rule, the stopped framing clock and the shifted sample address were found, as expected"
