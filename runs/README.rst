@@ -167,3 +167,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 715,973
+   * - r21
+     - mutant proofs on release 1.1's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
