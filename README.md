@@ -128,6 +128,7 @@ The integration notes (`doc/integration.rst`) give the pins, supply stripes, kee
 | 31 (seed 2) | `chip_word` bit 5 set in a correlation step | no answer, block, 516 s | r18 |
 | 94 (seed 2) | `responses_ready` ignores the release for one cycle | no answer, block, 490 s | r18 |
 | 112 (seed 2) | factor unit loads its user count in every state | no answer, block, 511 s | r18 |
+| 111 (seed 2, release 1.1) | tap-state term of the response port's `frame_active` forced to 0 | equivalent, response port with its configuration decoder, 6 s | r21 |
 
 - On release 1.1's RTL the sign-off's default draw catches 29 of 30 and 15 of 20, and its survivors (15, 90, 92, 97, 103, 104) are among those above (r19).
 - Release 1.1: the received copy takes the loading of every word 0, a malformed one included, as it takes the other fields of word 0 in 1.0. The next good word 0 overwrites it before its slot starts, so no port shows it, and for the same reason no port can tell the active copy of the loading from the received one. The testbench checks instead that each slot keeps its own loading when slots with different loadings follow each other under a held output.
