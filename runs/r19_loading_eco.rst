@@ -127,7 +127,7 @@ Not run here: the whole sign-off of either release, the power-up probes and the 
 Checks on release 1.1's RTL
 ===========================
 
-- ``signoff run signoff/telluride_jd_mmse.toml --only mutants --seed 2`` (the second draw, its own ``--out``): 28 of 30 and 17 of 20 caught, as on 1.0. The survivors are 23 and 31 of the whole draw, and 94, 108 and 111 of the control draw. Mutant 111 is new, because the patch moved the lines that the draw picks: ``(state == TAPS)`` of the response port's ``frame_active`` forced to 0. From reading, ``state`` is read only by ``current`` and by ``frame_active`` itself, and ``current`` takes the decoder's verdict without a clock edge, so a frame clock that stops in the tap state changes no output. Its proof attempt is run r21.
+- ``signoff run signoff/telluride_jd_mmse.toml --only mutants --seed 2`` (the second draw, its own ``--out``): 28 of 30 and 17 of 20 caught, as on 1.0. The survivors are 23 and 31 of the whole draw, and 94, 108 and 111 of the control draw. Mutant 111 is new, because the patch moved the lines that the draw picks: ``(state == TAPS)`` of the response port's ``frame_active`` forced to 0. From reading, ``state`` is read only by ``current`` and by ``frame_active`` itself, and ``current`` takes the decoder's verdict without a clock edge, so a frame clock that stops in the tap state changes no output. Run r21 proved it equivalent in 6 s, with the configuration decoder beside the response port.
 - ``make mmse-sim-four-state``: all thirteen testbench runs pass in the four-state simulator, ``loading`` in 15.7 s.
 
 ::
