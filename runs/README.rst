@@ -167,6 +167,14 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 715,973
+   * - r20
+     - make signoff of both releases from a clean checkout of e41f724: 1.0 SIGNOFF PASS (layout bit for bit as r17), 1.1 SIGNOFF PASS and --release PASS; make stopped at the stand-alone constraints' check of 1.1 (53 ps), mended in 2bf2365
+     - +0.429
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 715,973
    * - r21
      - mutant proofs on release 1.1's RTL
      - -

@@ -4,7 +4,9 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: release 1.0 is signed off and made from commit 1cd0370. Release 1.1, which adds diagonal loading (the MMSE form of the detector) as an ECO on the 1.0 layout, is laid out and has passed every check of its sign-off in partial runs (r19), but not yet one whole `make signoff`, so it is not signed off.** Release 1.0: From a clean checkout of that commit with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
+**Status: release 1.0 is signed off and made from commit 1cd0370. Release 1.1, which adds diagonal loading (the MMSE form of the detector) as an ECO on the 1.0 layout, passed its whole sign-off and the release bars but is not signed off yet, because `make signoff` did not run through at one commit.** In run r20 a clean checkout of e41f724 ran `make signoff`, which rebuilt the 1.0 layout bit for bit and signed it off again (`SIGNOFF PASS telluride_jd: 29 passed`), and built the ECO, whose sign-off gave `SIGNOFF PASS telluride_jd_mmse: 30 passed`; `signoff run signoff/telluride_jd_mmse.toml --release` then gave `SIGNOFF PASS telluride_jd_mmse: 31 passed` with nothing open. Of the own checks on the ECO layout one failed, the stand-alone constraints' agreement with the source constraints (53 ps of output hold apart), which stopped make. The script that writes them was mended in commit 2bf2365, after which the check passes on the ECO layout and 1.0's constraints are unchanged, and the other own checks of 1.1 passed by hand at e41f724 (`runs/r20_both_releases.rst`). The item stands in `signoff/pending` until one `make signoff` passes at one commit.
+
+Release 1.0: from a clean checkout of 1cd0370 with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
 
 ## Targets
 
@@ -35,14 +37,14 @@ Release 1.1 solves the MMSE system instead of the zero-forcing one. Configuratio
 - The 1.0 RTL, model, testbench, constraints and flow are unchanged, and `make` rebuilds the 1.0 layout bit for bit (`make check-release-1.0` holds its DEF to the SHA-256 of r17).
 - `eco/loading.patch` changes the RTL, the model and the testbench. Make applies it to a copy of the project in `build/mmse/src`, which the ECO's synthesis, testbench and sign-off read.
 - `eco/loading.tcl` adds the logic of `eco/loading_logic.sv`, synthesised alone, to the routed 1.0 database: 569 cells with 39 scan flops spread over the eight chains, 4 clock leaf drivers and 60 repair buffers, with 13 old gates removed and no 1.0 cell moved or resized. It lists every 1.0 cell and net it touched, and that list is the `[frozen]` table's exceptions in `signoff/telluride_jd_mmse.toml`, the ECO's sign-off configuration (run r19).
-- Pins, outline, keep-out and supply stripes are unchanged. The chains grow from 600 to 605 flops at most, and power at full load from 27.07 to 27.11 mW (integration notes, Changes from release 1.0).
+- Pins, outline, keep-out and supply stripes are unchanged. The chains grow from 600 to 605 flops at most, and power at full load from 27.07 to 27.10 mW (integration notes, Changes from release 1.0).
 
-| target | limit | release 1.1 (r19) | release 1.0 (r17) |
+| target | limit | release 1.1 (r20) | release 1.0 (r17) |
 |---|---|---|---|
 | setup, slow corner, func and shift | slack >= 0 | +0.429 ns, +26.107 ns | +0.429 ns, +26.146 ns |
 | hold, slow and fast | slack >= 0 | +0.274 ns, +0.108 ns | +0.263 ns, +0.104 ns |
 | slot time, eight users | at most 40,000 cycles | 36,628 cycles | 36,628 cycles |
-| idle and partial-load power | at most 15% and 45% | 9.0%, 22.5% | 9.0%, 22.5% |
+| idle and partial-load power | at most 15% and 45% | 9.0%, 22.5% (27.10 mW at full load) | 9.0%, 22.5% (27.07 mW) |
 | flops behind clock gates | at least 90% | 98.4% | 98.4% |
 | static IR drop | at most 3% | 0.064% | 0.064% |
 | clock skew, insertion delay, worst clock slew | | 0.281 ns, 1.667 ns, 81 ps | 0.278 ns, 1.660 ns, 61 ps |
@@ -50,8 +52,9 @@ Release 1.1 solves the MMSE system instead of the zero-forcing one. Configuratio
 | cells added, removed, moved, resized by the ECO | added at most 960 (twice the estimate), none moved or resized | 633, 13, 0, 0 | |
 | coverage, mutants | 90%, 85% and 70% | 99.3% and 96.1%, 29 of 30 and 15 of 20 | 99.3% and 96.1%, 28 of 30 and 15 of 20 |
 | DRC, LVS | none | 0, clean | 0, clean |
+| power-up probes, RTL and netlist | every start passes | 150 of 150, 11 of 11 | 150 of 150, 11 of 11 |
 
-Power and the mutant figures of 1.1 were measured on the first ECO layout of r19, which had one added clock leaf driver instead of four.
+The ECO layout of r20 is the one of r19 rebuilt bit for bit. Its sign-off took 45 minutes and the release run 26.
 
 To build the views of each release: `make handoff` writes those of 1.0 into `build/handoff/`, and `make mmse-layout mmse-handoff` those of 1.1 into `build/mmse/work/handoff/`. `make mmse-TARGET` runs any project target on the patched copy and the ECO layout (for example `make mmse-sim`, `make mmse-check-scan`), and `make loading-slack` times the candidate places of the add on both layouts.
 
