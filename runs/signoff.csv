@@ -18,3 +18,22 @@ telluride_jd,setup_slack_ns,0.428975
 telluride_jd,synth_cells,41579
 telluride_jd,timed_endpoints,24618
 telluride_jd,wire_length_um,2.35244e+06
+telluride_jd_mmse,bench_idle_from_ns,944
+telluride_jd_mmse,bench_idle_to_ns,87904
+telluride_jd_mmse,bench_load_from_ns,66364
+telluride_jd_mmse,bench_load_to_ns,384872
+telluride_jd_mmse,bench_partial_from_ns,53424
+telluride_jd_mmse,bench_slot_cycles,36628
+telluride_jd_mmse,cell_area_um2,715973
+telluride_jd_mmse,core_area_um2,3.05955e+06
+telluride_jd_mmse,die_area_um2,3.13737e+06
+telluride_jd_mmse,excepted_endpoints,3660
+telluride_jd_mmse,exceptions,8
+telluride_jd_mmse,hold_slack_ns,0.107734
+telluride_jd_mmse,max_delays_ns,48.695
+telluride_jd_mmse,period_ns,8.695
+telluride_jd_mmse,power_mw,23.326
+telluride_jd_mmse,setup_slack_ns,0.428623
+telluride_jd_mmse,synth_cells,42270
+telluride_jd_mmse,timed_endpoints,24852
+telluride_jd_mmse,wire_length_um,2.4226e+06
