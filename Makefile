@@ -58,11 +58,12 @@ all: place layout
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so a stage reruns on new
-# content and never on a new date alone.
+# content and never on a new date alone. The sums go to a file named by the shell's process number, because the
+# two releases' sign-off makes look at the same stamps side by side.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 STAMPS := $(FLOW)/stamps
