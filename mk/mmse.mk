@@ -124,7 +124,21 @@ MMSE_BENCH_RUNS := $(BENCH_RUNS) loading
 MMSE_MAKE = $(MAKE) -C $(MMSE_SOURCE) FLOW=$(CURDIR)/$(MMSE) RUN_NAME=$(RUN_NAME) BENCH_RUNS="$(MMSE_BENCH_RUNS)" \
 	EM_IR=$(CURDIR)/build/signoff/$(TOP)_mmse/ir $(addprefix -o $(CURDIR)/$(MMSE)/,$(MMSE_BUILT))
 
-.PHONY: mmse-checks mmse-sim mmse-model-test mmse-ci
+.PHONY: mmse-checks mmse-sim mmse-model-test mmse-ci mmse-timing-agreement mmse-timing-agreement-fault
+
+# The worst setup endpoints of the ECO's sign-off at the slow corner beside the ECO flow's final figure for each,
+# run after the sign-off, and the same table on a flow report with a line that it can't read, which must fail.
+MMSE_SIGNOFF_STA := build/signoff/$(TOP)_mmse/timing/func/slow_1p08V_125C/sta.tsv
+mmse-timing-agreement: scripts/endpoint_table.py
+	python3 scripts/endpoint_table.py $(MMSE)/final_endpoints.rpt $(MMSE_SIGNOFF_STA) 20 > $(MMSE)/timing_agreement.rst
+	cat $(MMSE)/timing_agreement.rst
+
+mmse-timing-agreement-fault: scripts/endpoint_table.py tests/cases/endpoint_unparsed.sed
+	sed -f tests/cases/endpoint_unparsed.sed $(MMSE)/final_endpoints.rpt > $(MMSE)/endpoints_unparsed.rpt
+	if python3 scripts/endpoint_table.py $(MMSE)/endpoints_unparsed.rpt $(MMSE_SIGNOFF_STA) 20 \
+		> $(MMSE)/logs/endpoints_unparsed.log 2>&1; then \
+		echo "the endpoint table passed an unparsed line"; exit 1; fi
+	grep 'unparsed line' $(MMSE)/logs/endpoints_unparsed.log
 
 # Any other target of the project runs the same way, as make mmse-TARGET (mmse-handoff, mmse-sim-four-state).
 mmse-%: $(MMSE_SOURCE)/patched
