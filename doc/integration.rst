@@ -11,7 +11,7 @@ Every table below that holds a figure of the layout is written from the routed d
 Changes from release 1.0
 ========================
 
-The ECO added 633 cells to the routed 1.0 layout and removed 13, and moved or resized none (runs r19 and r20). For the chip:
+The ECO added 633 cells to the routed 1.0 layout and removed 13, and moved or resized none (runs r19, r20 and r22). For the chip:
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ The block's supply pins are TopMetal1 stripes across the core. The chip's grid m
 
 .. include:: generated/mmse/supply.rst
 
-The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16 for release 1.0 and again 0.064% (0.768 mV) in runs r19 and r20 for release 1.1. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
+The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16 for release 1.0 and again 0.064% (0.768 mV) in runs r19, r20 and r22 for release 1.1. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
 
 Power
 =====
@@ -144,7 +144,7 @@ The seven SRAMs have no test access. Their wrappers tie every BIST input of the 
 Known weaknesses
 ================
 
-Each row is known and accepted in release 1.1, as it was in release 1.0. Release 1.0 is signed off in run r17, which rebuilt the layout of r16 bit for bit. Release 1.1 was laid out in run r19 and passed its whole sign-off and release run in r20.
+Each row is known and accepted in release 1.1, as it was in release 1.0. Release 1.0 is signed off in run r17, which rebuilt the layout of r16 bit for bit. Release 1.1 was laid out in run r19 and is signed off in run r22, which rebuilt that layout bit for bit.
 
 .. list-table::
    :header-rows: 1

@@ -183,3 +183,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r22
+     - release 1.1: make signoff of both releases from a clean checkout of 8c5af71, exit 0: 1.0 SIGNOFF PASS 29 (layout bit for bit as r17), 1.1 SIGNOFF PASS 30 and --release PASS 31 (layout bit for bit as r19), every own check passed on both layouts
+     - +0.429
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 715,973

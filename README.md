@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: release 1.0 is signed off and made from commit 1cd0370. Release 1.1, which adds diagonal loading (the MMSE form of the detector) as an ECO on the 1.0 layout, passed its whole sign-off and the release bars but is not signed off yet, because `make signoff` did not run through at one commit.** In run r20 a clean checkout of e41f724 ran `make signoff`, which rebuilt the 1.0 layout bit for bit and signed it off again (`SIGNOFF PASS telluride_jd: 29 passed`), and built the ECO, whose sign-off gave `SIGNOFF PASS telluride_jd_mmse: 30 passed`; `signoff run signoff/telluride_jd_mmse.toml --release` then gave `SIGNOFF PASS telluride_jd_mmse: 31 passed` with nothing open. Of the own checks on the ECO layout one failed, the stand-alone constraints' agreement with the source constraints (53 ps of output hold apart), which stopped make. The script that writes them was mended in commit 2bf2365, after which the check passes on the ECO layout and 1.0's constraints are unchanged, and the other own checks of 1.1 passed by hand at e41f724 (`runs/r20_both_releases.rst`). The item stands in `signoff/pending` until one `make signoff` passes at one commit.
+**Status: release 1.1 is signed off and made from commit 8c5af71; release 1.0 is signed off and made from commit 1cd0370.** Release 1.1 adds diagonal loading (the MMSE form of the detector) as an ECO on the 1.0 layout. In run r22 a clean checkout of 8c5af71 with an empty build folder ran `make signoff`, which rebuilt the 1.0 layout bit for bit and signed it off (`SIGNOFF PASS telluride_jd: 29 passed`), rebuilt the ECO layout of r19 bit for bit and signed it off (`SIGNOFF PASS telluride_jd_mmse: 30 passed`), ran every own check of the project on both layouts with each bad input failing, and exited 0 (3 h 35 min). In the same checkout `signoff run signoff/telluride_jd_mmse.toml --release` gave `SIGNOFF PASS telluride_jd_mmse: 31 passed` with nothing open (`runs/r22_release_1_1.rst`). `signoff/pending` is empty. Commits after 8c5af71 change only documents: the README, the run records, the integration notes' text and the generated tables as r22 wrote them.
 
 Release 1.0: from a clean checkout of 1cd0370 with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
 
@@ -39,7 +39,7 @@ Release 1.1 solves the MMSE system instead of the zero-forcing one. Configuratio
 - `eco/loading.tcl` adds the logic of `eco/loading_logic.sv`, synthesised alone, to the routed 1.0 database: 569 cells with 39 scan flops spread over the eight chains, 4 clock leaf drivers and 60 repair buffers, with 13 old gates removed and no 1.0 cell moved or resized. It lists every 1.0 cell and net it touched, and that list is the `[frozen]` table's exceptions in `signoff/telluride_jd_mmse.toml`, the ECO's sign-off configuration (run r19).
 - Pins, outline, keep-out and supply stripes are unchanged. The chains grow from 600 to 605 flops at most, and power at full load from 27.07 to 27.10 mW (integration notes, Changes from release 1.0).
 
-| target | limit | release 1.1 (r20) | release 1.0 (r17) |
+| target | limit | release 1.1 (r22) | release 1.0 (r17) |
 |---|---|---|---|
 | setup, slow corner, func and shift | slack >= 0 | +0.429 ns, +26.107 ns | +0.429 ns, +26.146 ns |
 | hold, slow and fast | slack >= 0 | +0.274 ns, +0.108 ns | +0.263 ns, +0.104 ns |
@@ -54,7 +54,7 @@ Release 1.1 solves the MMSE system instead of the zero-forcing one. Configuratio
 | DRC, LVS | none | 0, clean | 0, clean |
 | power-up probes, RTL and netlist | every start passes | 150 of 150, 11 of 11 | 150 of 150, 11 of 11 |
 
-The ECO layout of r20 is the one of r19 rebuilt bit for bit. Its sign-off took 45 minutes and the release run 26.
+The ECO layout of r22 is the one of r19 and r20 rebuilt bit for bit, so r20 gave the same figures. Its sign-off took 59 minutes in r22 (45 in r20, alone) and the release run 28.
 
 To build the views of each release: `make handoff` writes those of 1.0 into `build/handoff/`, and `make mmse-layout mmse-handoff` those of 1.1 into `build/mmse/work/handoff/`. `make mmse-TARGET` runs any project target on the patched copy and the ECO layout (for example `make mmse-sim`, `make mmse-check-scan`), and `make loading-slack` times the candidate places of the add on both layouts.
 
@@ -65,7 +65,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check, then the ECO configuration's lock, design and testbench checks and the patched model's self-test |
-| `make signoff` | both releases: the 1.0 flow and the ECO, each release's whole sign-off, and the project's own checks on each layout, the two releases side by side. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks but the timing agreement, on the patched copy and the ECO layout. 1.0 alone took 2 h 42 min from a clean checkout in r17 |
+| `make signoff` | both releases: the 1.0 flow and the ECO, each release's whole sign-off, and the project's own checks on each layout, the two releases side by side. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks on the patched copy and the ECO layout, and the frozen exceptions against the ECO stage's list. Both releases took 3 h 35 min from a clean checkout in r22, most of it in the simulator's bench builds (about 20 minutes each) |
 | `make` | the whole flow from synthesis through the ECO stage to GDS, the abstract LEF, the stand-alone SDCs and the Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
@@ -95,7 +95,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
 
-Release 1.0 is commit 1cd0370, signed off in run r17 (`runs/r17_release.rst`): from a clean checkout of it, `make signoff` passed as a whole with `SIGNOFF PASS telluride_jd: 29 passed` and exit 0, and `signoff run signoff/telluride_jd.toml --release` gave `SIGNOFF PASS telluride_jd: 30 passed`. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis through the ECO stage to GDS and the hand-off views, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release is named by its commit and no `v1.0` tag was made. Commits after 1cd0370 change only documents: the README, the run records, the integration notes' text, and the generated tables of the integration notes as the release run wrote them (naming r17).
+Release 1.0 is commit 1cd0370, signed off in run r17 (`runs/r17_release.rst`): from a clean checkout of it, `make signoff` passed as a whole with `SIGNOFF PASS telluride_jd: 29 passed` and exit 0, and `signoff run signoff/telluride_jd.toml --release` gave `SIGNOFF PASS telluride_jd: 30 passed`. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis through the ECO stage to GDS and the hand-off views, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release is named by its commit and no `v1.0` tag was made. The commits from 1cd0370 to 893d183 change only documents. Those of release 1.1 after them leave the 1.0 RTL, model, testbench, constraints and layout stages as they are, and `make check-release-1.0` holds the rebuilt DEF to r17's (run r22); they changed the make files (the ECO's targets, the content stamps), added the slack report of the candidate places of the add, changed the stand-alone SDC script (a reference register that shares no clock gate with a port register, which leaves 1.0's SDCs byte for byte as r17 wrote them), the chain-balance check and the documents.
 
 `make handoff` builds, checks and collects the views of the release in `build/handoff/`, with a `SHA256SUMS` file:
 
@@ -135,7 +135,7 @@ The integration notes (`doc/integration.rst`) give the pins, supply stripes, kee
 
 - On release 1.1's RTL the sign-off's default draw catches 29 of 30 and 15 of 20, and its survivors (15, 90, 92, 97, 103, 104) are among those above (r19).
 - Release 1.1: the received copy takes the loading of every word 0, a malformed one included, as it takes the other fields of word 0 in 1.0. The next good word 0 overwrites it before its slot starts, so no port shows it, and for the same reason no port can tell the active copy of the loading from the received one. The testbench checks instead that each slot keeps its own loading when slots with different loadings follow each other under a held output.
-- Release 1.1: the flow's timing-agreement table (`make timing-agreement`) is made for 1.0 only.
+- `make signoff` takes 3 h 35 min (r22), because each of the simulator's bench builds compiles in one process for about 20 minutes, and the two releases' chains wait on them in turn.
 - The probes from random power-up states sample 150 RTL starts and 11 netlist starts, and they preset the last synchroniser flop, because the simulators clear flops on the edge of the reset and not on its level (specification, Verification).
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
