@@ -40,7 +40,7 @@ printf '%s\n' \
 	"report_json: report.json" \
 	"log_file: eqcheck.log" > $(FLOW)/eqcheck/job.yaml
 cd $$(realpath $(FLOW)/eqcheck); SECONDS=0; status=0; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
-	echo "eqcheck $$SECONDS s, exit $$status" >> $(CURDIR)/$(FLOW)/logs/times.txt; tail -5 eqcheck.out; exit $$status
+	echo "eqcheck $$SECONDS s, exit $$status" >> $(abspath $(FLOW))/logs/times.txt; tail -5 eqcheck.out; exit $$status
 endef
 
 space := $(empty) $(empty)
