@@ -48,6 +48,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 include tools/tools.mk
 -include tools/proofs.mk
 include mk/checks.mk
+include mk/abstract.mk
 -include mk/power.mk
 include mk/integration.mk
 
@@ -321,16 +322,17 @@ early: $(FLOW)/6_place.def
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OPTIONS ?=
 
-# Release 1.0 and the 1.1 ECO are signed off side by side once both layouts are built. Release 1.0 runs its
-# sign-off first and 1.1 its own checks first, and a lock keeps the two sign-off runs apart, because both write
-# runs/signoff.csv with --record.
+# Release 1.0, the 1.1 ECO and the 1.2 grade are signed off side by side once the 1.0 and 1.1 layouts are built.
+# The grade lays itself out at the head of its own chain. Release 1.0 runs its sign-off first and the others their
+# own checks first, and a lock keeps the sign-off runs apart, because each writes runs/signoff.csv with --record.
 SIGNOFF_LOCK := flock build/signoff.lock
 
-signoff: layout mmse-layout mmse-synth
-	$(MAKE) -j 2 signoff-release-1.0 signoff-release-1.1
+signoff: layout mmse-layout mmse-synth mmse-views
+	$(MAKE) -j 3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
 
 .PHONY: signoff-release-1.0 signoff-release-1.1
 signoff-release-1.1: mmse-layout mmse-synth
+	$(MAKE) check-release-1.1 check-release-1.1-fault
 	$(MAKE) check-frozen-except check-frozen-except-fault
 	$(MAKE) mmse-checks
 	$(MAKE) mmse-integration-tables
@@ -376,6 +378,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) mmse-ci
+	$(MAKE) grade-ci
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -383,3 +386,6 @@ clean-flow:
 # RELEASE 1.1
 include tools/eco.mk
 include mk/mmse.mk
+
+# RELEASE 1.2
+include mk/grade.mk

@@ -158,6 +158,10 @@ mmse-checks: $(MMSE_SOURCE)/patched
 mmse-sim: $(MMSE_SOURCE)/patched
 	$(MMSE_MAKE) sim
 
+# The abstract and timing models of the ECO layout, which the grade's abstract is compared with.
+mmse-views: $(MMSE_SOURCE)/patched
+	$(MMSE_MAKE) views
+
 mmse-model-test: $(MMSE_SOURCE)/patched
 	$(MMSE_MAKE) model-test
 
@@ -213,6 +217,20 @@ check-release-1.0-fault: $(FINAL_DEF)
 	{ echo '# a line that release 1.0 does not have'; cat $(FINAL_DEF); } > $(MMSE)/changed_1.0.def
 	$(call expect_failure,echo "$(RELEASE_1_0_DEF_SHA256)  $(MMSE)/changed_1.0.def" | sha256sum --check --status,\
 		the release 1.0 check)
+
+# RELEASE 1.1 REBUILT
+# The ECO layout must come out as release 1.1 was signed off in run r22. The bad input is a copy with one line
+# added.
+RELEASE_1_1_DEF_SHA256 := 43e0e752a60d3dd196c9ce52b13e5186ff317391f7ce4046d9b80f54caaa9a9b
+
+.PHONY: check-release-1.1 check-release-1.1-fault
+check-release-1.1: $(MMSE)/10_final.def
+	echo "$(RELEASE_1_1_DEF_SHA256)  $(MMSE)/10_final.def" | sha256sum --check
+
+check-release-1.1-fault: $(MMSE)/10_final.def
+	{ echo '# a line that release 1.1 does not have'; cat $(MMSE)/10_final.def; } > $(MMSE)/changed_1.1.def
+	$(call expect_failure,echo "$(RELEASE_1_1_DEF_SHA256)  $(MMSE)/changed_1.1.def" | sha256sum --check --status,\
+		the release 1.1 check)
 
 # FROZEN EXCEPTIONS
 # The [frozen] exceptions of the ECO configuration must be exactly what scripts/frozen_except.py prints from the
