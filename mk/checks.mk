@@ -163,19 +163,25 @@ models_with = $(patsubst %_$(1).lib,$(2),$(TIMING_MODELS))
 check-views: views $(FINAL_NETLIST) scripts/checks/views.py
 	$(call check_views,$(VIEW_LEF),$(TIMING_MODELS))
 
-# Six bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
-# can write it, an abstract without m_soft_tvalid, a slow model with a line that is not Liberty, a shift model
-# without the clock-to-output of scan_out[3], and two abstracts whose overlap rectangles give the whole
-# rectangle or only its southern part.
-check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/views_lost_pin.sed \
-		tests/cases/views_unparsed_line.sed tests/cases/views_scan_out_arc.awk tests/cases/views_full_outline.awk \
-		tests/cases/views_south_outline.awk
+# Seven bad inputs: a fast model with the slow corner's clock-to-output, as a session with both corners loaded
+# can write it, a fast model whose clock-to-output delays are three times as long (where the two corners' tables
+# differ in size, as in the grade's models, this one is compared by interpolation), an abstract without
+# m_soft_tvalid, a slow model with a line that is not Liberty, a shift model without the clock-to-output of
+# scan_out[3], and two abstracts whose overlap rectangles give the whole rectangle or only its southern part.
+check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/views_fast_scaled.awk \
+		tests/cases/views_lost_pin.sed tests/cases/views_unparsed_line.sed tests/cases/views_scan_out_arc.awk \
+		tests/cases/views_full_outline.awk tests/cases/views_south_outline.awk
 	rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
 	awk -f tests/cases/views_slow_delays.awk $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_func_fast.lib \
 		> $(VIEW_FAULT)/slow_delays.lib
 	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,func_fast,$(VIEW_FAULT)/slow_delays.lib)) \
 		> $(VIEW_FAULT)/slow_delays.log,the views check)
 	grep '^FAIL  func: every fast clock-to-output value below the slow one' $(VIEW_FAULT)/slow_delays.log
+	awk -f tests/cases/views_fast_scaled.awk $(VIEWS)/$(TOP)_func_fast.lib > $(VIEW_FAULT)/fast_scaled.lib
+	$(call expect_failure,$(call check_views,$(VIEW_LEF),$(call models_with,func_fast,$(VIEW_FAULT)/fast_scaled.lib)) \
+		> $(VIEW_FAULT)/fast_scaled.log,the views check)
+	grep '^FAIL  func: every fast clock-to-output value below the slow one.*m_soft_tdata\[0\] cell_fall [0-9.]* against' \
+		$(VIEW_FAULT)/fast_scaled.log
 	sed -f tests/cases/views_lost_pin.sed $(VIEW_LEF) > $(VIEW_FAULT)/lost_pin.lef
 	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/lost_pin.lef,$(TIMING_MODELS)) \
 		> $(VIEW_FAULT)/lost_pin.log,the views check)
@@ -198,7 +204,7 @@ check-views-fault: check-views tests/cases/views_slow_delays.awk tests/cases/vie
 	$(call expect_failure,$(call check_views,$(VIEW_FAULT)/south_outline.lef,$(TIMING_MODELS)) \
 		> $(VIEW_FAULT)/south_outline.log,the views check)
 	grep '^FAIL  1 overlap rectangles cover the die without the keep-out (leave' $(VIEW_FAULT)/south_outline.log
-	@echo "views faults: all six bad inputs failed as expected"
+	@echo "views faults: all seven bad inputs failed as expected"
 
 # STAND-ALONE CONSTRAINTS
 # Each mode is timed at each corner in a session of its own, once with the source constraints and once with

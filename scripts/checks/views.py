@@ -120,12 +120,30 @@ def single(attributes, name, path, line, default=None):
     return values[0]
 
 
-def table(group, path):
+class Table(list):
+    """The rows of a table, with the indices of its template or its own, where they can be read."""
+    index = None
+
+
+def indices(attributes, path, line, default=None):
+    found = []
+    for name in ("index_1", "index_2"):
+        values = attributes.get(name, [])
+        if not values:
+            return default
+        try:
+            found.append([float(number) for number in values[0][0].split(",")])
+        except (ValueError, IndexError, TypeError):
+            raise Failure(f"{path}:{line}: line not understood: {name}")
+    return tuple(found)
+
+
+def table(group, path, templates):
     kind, arguments, attributes, _, line = group
     rows = attributes.get("values", [])
     if len(rows) != 1:
         raise Failure(f"{path}:{line}: {kind} has {len(rows)} values attributes")
-    numbers = []
+    numbers = Table()
     for row in rows[0]:
         try:
             numbers.append([float(number) for number in row.split(",")])
@@ -133,6 +151,7 @@ def table(group, path):
             raise Failure(f"{path}:{line}: line not understood: values of {kind} ({row[:60]})")
     if len({len(row) for row in numbers}) != 1:
         raise Failure(f"{path}:{line}: {kind} has rows of different lengths")
+    numbers.index = indices(attributes, path, line, templates.get(arguments[0] if arguments else None))
     return numbers
 
 
@@ -140,6 +159,12 @@ def liberty_view(path):
     """Library and cell name, pins with direction, supply pins, and arcs by (pin, related pin, type, condition,
     sense)."""
     _, library, _, groups, _ = read_liberty(path)
+    templates = {}
+    for kind, arguments, attributes, _, line in groups:
+        if kind == "lu_table_template" and arguments:
+            variables = (single(attributes, "variable_1", path, line), single(attributes, "variable_2", path, line))
+            if variables == ("input_net_transition", "total_output_net_capacitance"):
+                templates[arguments[0]] = indices(attributes, path, line)
     cells = [group for group in groups if group[0] == "cell"]
     if len(cells) != 1:
         raise Failure(f"{path}: holds {len(cells)} cells, not one")
@@ -164,7 +189,7 @@ def liberty_view(path):
                    single(timing, "timing_type", path, timing_line, "combinational"),
                    single(timing, "sdf_cond", path, timing_line, ""),
                    single(timing, "timing_sense", path, timing_line, ""))
-            arcs[key].append({group[0]: table(group, path) for group in tables})
+            arcs[key].append({group[0]: table(group, path, templates) for group in tables})
     supplies = {member[1][0] for member in members if member[0] == "pg_pin"}
     return library[0], arguments[0], pins, supplies, arcs
 
@@ -335,6 +360,29 @@ def compare_pins(report, name, pins, reference, reference_name):
                  + (f"; other direction: {listed(turned)}" if turned else "") + ")")
 
 
+# The model writer may add the clock pin's own slew of a corner to the slew index, so the two corners' tables of
+# one arc can differ in size. The slow table is then read at each point of the fast one, linear between its
+# points and beyond its ends.
+def fits(values):
+    return values.index is not None and len(values.index[0]) == len(values) and \
+        all(len(row) == len(values.index[1]) for row in values) and all(len(axis) > 1 for axis in values.index)
+
+
+def segment(axis, value):
+    at = 0
+    while at < len(axis) - 2 and value > axis[at + 1]:
+        at += 1
+    return at, (value - axis[at]) / (axis[at + 1] - axis[at])
+
+
+def interpolate(values, slew, load):
+    row, row_share = segment(values.index[0], slew)
+    column, column_share = segment(values.index[1], load)
+    near = [values[row + step][column] * (1 - column_share) + values[row + step][column + 1] * column_share
+            for step in (0, 1)]
+    return near[0] * (1 - row_share) + near[1] * row_share
+
+
 def clock_to_output(report, mode, outputs, slow_arcs, fast_arcs):
     slower, compared = [], 0
     for key in outputs:
@@ -344,10 +392,15 @@ def clock_to_output(report, mode, outputs, slow_arcs, fast_arcs):
                 if slow_values is None or fast_values is None:
                     slower.append(f"{key[0]} {kind} missing")
                     continue
-                if [len(row) for row in slow_values] != [len(row) for row in fast_values]:
+                if [len(row) for row in slow_values] == [len(row) for row in fast_values]:
+                    pairs = [(s, f) for slow_row, fast_row in zip(slow_values, fast_values) for s, f in zip(slow_row, fast_row)]
+                elif fits(slow_values) and fits(fast_values):
+                    pairs = [(interpolate(slow_values, slew, load), value)
+                             for slew, fast_row in zip(fast_values.index[0], fast_values)
+                             for load, value in zip(fast_values.index[1], fast_row)]
+                else:
                     slower.append(f"{key[0]} {kind} of another size")
                     continue
-                pairs = [(s, f) for slow_row, fast_row in zip(slow_values, fast_values) for s, f in zip(slow_row, fast_row)]
                 compared += len(pairs)
                 if any(f >= s for s, f in pairs):
                     worst = max(pairs, key=lambda pair: pair[1] - pair[0])
