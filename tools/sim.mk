@@ -2,6 +2,9 @@
 
 SIM_DIR ?= build/sim
 SIM_THREADS ?= 4
+# Jobs for converting and compiling each Verilator bench: the C++ is split into many files so that they compile
+# side by side, and the testbench's functions that touch only their arguments stay out of line.
+SIM_BUILD_JOBS ?= 6
 comma := ,
 
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -27,11 +30,12 @@ endef
 
 # VERILATOR
 VERILATOR_BIN := $(SIM_DIR)/verilator/$(BENCH_TOP)
-VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \
+VERILATOR_FLAGS := --binary --timing -j $(SIM_BUILD_JOBS) --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-                   -DFUNCTIONAL --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+                   -DFUNCTIONAL --x-initial unique --x-assign unique -fno-inline-funcs-eager \
+                   --output-split 20000 --output-split-cfuncs 1000 \
                    -Irtl --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -o $(BENCH_TOP) \
-                   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+                   -MAKEFLAGS "-j $(SIM_BUILD_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 $(VERILATOR_BIN): $(SIM_SOURCES) tools/sim.mk
 	mkdir -p $(SIM_DIR)/verilator
