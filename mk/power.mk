@@ -1,13 +1,12 @@
 # POWER AND CLOCK CHECKS
 POWER_DIR := build/power
-POWER_THREADS ?= 4
 POWER_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 POWER_RUNS := workload partial idle
 # The activity comes from the random start of seed 1.
-POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+1 +period_ns=8.695
+POWER_PLUSARGS := +verilator+rand+reset+2 +verilator+seed+1 +period_ns=$(PERIOD_NS)
 POWER_NETLIST ?= $(FLOW)/10_final.v
 POWER_SPEF ?= $(FLOW)/10_final.spef
 POWER_LAYOUT := $(POWER_NETLIST) $(POWER_SPEF) flow/settings.tcl constraints/func.sdc
@@ -28,7 +27,9 @@ $(POWER_DIR)/cells.v: $(POWER_CELL_LIB)
 
 # GATE-LEVEL BENCH
 # The netlist is converted once, and a change of the harness alone only recompiles the harness. Names that
-# begin with an underscore are traced too, since most cells of the netlist have such names.
+# begin with an underscore are traced too, since most cells of the netlist have such names. As in the RTL
+# bench, the testbench's functions that touch only their arguments stay out of line, and the conversion and
+# the C++ take SIM_BUILD_JOBS jobs.
 POWER_MODEL := $(POWER_DIR)/gates/Vtelluride_jd_tb.mk
 POWER_BIN := $(POWER_DIR)/gates/telluride_jd_tb
 POWER_SIM_SOURCES := $(POWER_DIR)/cells.v scripts/power/sg13g2_slgcp_1.v $(POWER_SRAM_MODELS) \
@@ -36,16 +37,16 @@ POWER_SIM_SOURCES := $(POWER_DIR)/cells.v scripts/power/sg13g2_slgcp_1.v $(POWER
 
 $(POWER_MODEL): $(POWER_SIM_SOURCES)
 	mkdir -p $(@D)
-	SECONDS=0; verilator --cc --exe --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+	SECONDS=0; verilator --cc --exe -j $(SIM_BUILD_JOBS) --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
-		-DFUNCTIONAL -DPOWER_UP_NETLIST --x-initial unique --x-assign unique --output-split 20000 \
-		--output-split-cfuncs 1000 --top-module telluride_jd_tb -Mdir $(@D) -o telluride_jd_tb \
+		-DFUNCTIONAL -DPOWER_UP_NETLIST --x-initial unique --x-assign unique -fno-inline-funcs-eager \
+		--output-split 20000 --output-split-cfuncs 1000 --top-module telluride_jd_tb -Mdir $(@D) -o telluride_jd_tb \
 		$(POWER_SIM_SOURCES) $(CURDIR)/scripts/power/saif_window.cpp \
 		> $(@D)/verilate.log 2>&1 || { grep -m 5 '%Error' $(@D)/verilate.log; exit 1; }; \
 		echo "verilate $$SECONDS s" >> $(POWER_DIR)/times.txt
 
 $(POWER_BIN): $(POWER_MODEL) scripts/power/saif_window.cpp
-	SECONDS=0; $(MAKE) -s -C $(@D) -f $(notdir $(POWER_MODEL)) -j $(POWER_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	SECONDS=0; $(MAKE) -s -C $(@D) -f $(notdir $(POWER_MODEL)) -j $(SIM_BUILD_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }; \
 		echo "compile $$SECONDS s" >> $(POWER_DIR)/times.txt
 	touch $@
@@ -149,7 +150,7 @@ mkdir -p $(3); \
 failed=0; \
 for seed in $(2); do \
   log=$(3)/seed$$seed.log; \
-  ./$(1) +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.695 +test=edge > $$log 2>&1; \
+  ./$(1) +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=$(PERIOD_NS) +test=edge > $$log 2>&1; \
   if grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'; then echo "seed $$seed pass"; \
   else echo "seed $$seed FAIL: $$(grep -v '^- ' $$log | grep -m1 'ERROR\|Error')"; failed=$$((failed + 1)); fi; \
 done; \
@@ -203,9 +204,10 @@ $(NETLIST_POWER_UP_FAULT_BIN): $(POWER_SIM_SOURCES) tests/cases/power_up_post_st
 	awk -f tests/cases/power_up_post_state_no_clear.awk $(FLOW)/10_final.v > $(@D)/10_final.v
 	! cmp -s $(FLOW)/10_final.v $(@D)/10_final.v
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-		-Wno-MULTIDRIVEN -DFUNCTIONAL -DPOWER_UP_NETLIST --x-initial unique --x-assign unique --output-split 20000 \
-		--output-split-cfuncs 1000 -j $(POWER_THREADS) --top-module telluride_jd_tb -Mdir $(@D) -o telluride_jd_tb \
-		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(filter-out $(FLOW)/10_final.v,$(POWER_SIM_SOURCES)) $(@D)/10_final.v \
+		-Wno-MULTIDRIVEN -DFUNCTIONAL -DPOWER_UP_NETLIST --x-initial unique --x-assign unique -fno-inline-funcs-eager \
+		--output-split 20000 --output-split-cfuncs 1000 -j $(SIM_BUILD_JOBS) --top-module telluride_jd_tb -Mdir $(@D) \
+		-o telluride_jd_tb -MAKEFLAGS "-j $(SIM_BUILD_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+		$(filter-out $(FLOW)/10_final.v,$(POWER_SIM_SOURCES)) $(@D)/10_final.v \
 		> $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
 
 power-up-states-fault: $(NETLIST_POWER_UP_FAULT_BIN)
