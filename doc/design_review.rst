@@ -178,3 +178,43 @@ The plan of release 1.1, diagonal loading made as a functional ECO on the routed
      - minor
      - The ECO moves data pins of 1.0 registers and the load of one 1.0 gate, never the loads of a flop's output, and splices added flops into chains only where a member drives the next scan input directly.
      - the scan shift simulation of the ECO netlist, and its chain trace, which fails on a chain that passes a cell other than a buffer or an inverter (r19)
+
+Release 1.2
+===========
+
+The plan of the 122.88 MHz grade, release 1.1 laid out afresh at 8.138 ns, and the grade's draft limits were reviewed in the same way before its first layout. The period, each port budget at that period, the ``m_soft_tready`` path, the estimate of -0.13 ns for the 1.1 netlist (measured -0.129 ns in r23), the slot time and the power at 7% more current were recomputed without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A layout with 17% idle power, 88% gated flops, an 11-cycle diagonal step or electromigration at 1.05 of the limit meets every entry of the grade's limits.
+     - serious
+     - No change to the limits, because the sign-off measures none of these figures and the 1.x limits do not hold them either. The project's own checks hold them on the grade's layout as on 1.0 and 1.1.
+     - ``make signoff``: the power ratios, gated flops and electromigration of the grade's layout, and the factor-unit bench for the diagonal step
+   * - S2
+     - The SRAM read stage keeps about 0.5 ns for wire and skew at 8.138 ns, down from about 1.0 ns, and its register also starts a read path, so clock latency cannot help both sides. The plan's remedy for the read path is an RTL change, which the grade excludes.
+     - moderate
+     - The specification gives the read stage's budget, the pass criterion (no negative slack in either mode at either corner) and the exit: after three well-founded attempts with negative slack, no 1.2 is released and an RTL change becomes a job of its own.
+     - the trial timing of the 1.1 layout at 8.138 ns grouped by cause, and the record of each attempt (r23)
+   * - S3
+     - A register group delayed by 0.2 to 0.3 ns at the slow corner is delayed by about half that at the fast corner. Its chain links from undelayed neighbours have about 0.15 ns of clock-to-output, so any delay above 0.1 ns makes their shift hold negative, which functional mode never sees.
+     - moderate
+     - Latency only where it is proved safe in both modes at both corners, and hold repaired in ``shift`` as well as ``func``. The grade closed without any latency, and every repair of the flow already times both modes at both corners.
+     - the grade's sign-off of ``shift`` hold at the fast corner, and the scan shift simulation through every chain of its netlist
+   * - S4
+     - The grade's limits set no reset bound, so constraints that bound ``rst_n`` at 8.695 ns would pass, and the comment on the cell ceiling named a stale plan size.
+     - minor
+     - The comment names the specification's estimate. The bound stays the project's: one period of each mode, 8.138 ns in the grade's functional constraints and 40 ns in shift.
+     - the grade's ``sdc`` and ``constrained`` checks, and ``set_max_delay 8.138`` in ``grade/constraints/func.sdc``
+   * - S5
+     - ``pins`` in the ``[frozen]`` table may cover the signal pins only, so a grid laid from another offset would move the supply pins while the table passes.
+     - minor
+     - The grid script keeps its pitch and offset from the core. A probe showed that ``pins`` skips the supply pins (r23), so the grade's abstract is compared with 1.1's for the outline, every supply pin shape and the keep-out by ``make check-abstract``, whose bad input (one VDD stripe a pitch west) must fail.
+     - the grade's ``frozen`` check against the 1.1 DEF, the pin-table check, and ``check-abstract`` with its bad input

@@ -40,6 +40,46 @@ The ECO added 633 cells to the routed 1.0 layout and removed 13, and moved or re
 
 The timing models change within a few picoseconds, and the stand-alone SDCs name the reference register of the ECO layout. A stream made for release 1.0 leaves bits 31..18 of word 0 at zero and gets the outputs of release 1.0.
 
+Speed grade of 122.88 MHz
+=========================
+
+Release 1.2 is release 1.1 laid out afresh for a 122.88 MHz clock (8.138 ns), for a chip that clocks the detector from its baseband clock. Its function, ports and stream rules are those of release 1.1. For the chip it is a drop-in for the same slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (122.88 MHz)
+     - release 1.1 (115 MHz)
+   * - pins, pin order, outline, keep-out, supply stripes
+     - the same shapes, layers and order, so the same abstract outline and supply pins (``make check-abstract`` compares the two abstracts)
+     -
+   * - clock in functional mode
+     - 8.138 ns
+     - 8.695 ns
+   * - port budgets outside the block
+     - unchanged in ns (see Port budgets)
+     -
+   * - reset bound inside the block
+     - one period, 8.138 ns
+     - 8.695 ns
+   * - netlist, clock tree, scan chains, timing models
+     - its own (tables below)
+     - as in the sections that follow
+   * - hand-off views
+     - ``make grade-layout grade-handoff``, into ``build/grade/work/handoff/``
+     - ``make mmse-handoff``
+
+The grade's clock arrivals, scan chains and power, read from its routed layout:
+
+.. include:: generated/grade/clock.rst
+
+.. include:: generated/grade/scan.rst
+
+.. include:: generated/grade/power.rst
+
+The grade's power is measured at 8.138 ns with the testbench's activity at that period. Its tables of pins, supply stripes and the keep-out are those of release 1.1 (``doc/generated/grade/`` holds them as read from its layout).
+
 Pins
 ====
 

@@ -422,6 +422,20 @@ Release 1.1 differs from release 1.0 in the loading alone:
 
 With m = 0, release 1.1 gives the soft decisions of release 1.0 bit for bit, for every accepted e. A stream made for release 1.0, which leaves those bits at 0, therefore gives the outputs of release 1.0. The transform, factor and output units, the schedule, ``slot_cycles`` and the diagonal step are those of release 1.0.
 
+Speed grade of 122.88 MHz
+=========================
+
+Release 1.2 is a second speed grade of release 1.1, for a chip whose baseband runs from 122.88 MHz (96 times the chip rate of 1.28 Mcps) and can clock the detector from it. It has the function, RTL, reference model and testbench of release 1.1, and the same ports, pins, outline, keep-out and supply stripes, so the chip can place either grade in the same slot with the same abstract. The speed comes from the implementation alone: synthesis at the new period and a fresh layout of the 1.1 RTL, not an ECO on the 1.1 database.
+
+- ``clk`` runs at 8.138 ns in functional mode, with the uncertainty and on-chip variation of 1.x. Scan shift stays at 40 ns.
+- The port budgets keep their values in ns (inputs 3.9 ns for samples and 3.5 ns for responses, outputs 4.4 ns), because the delays of the logic outside do not scale with the clock. The block's share of every port path therefore shrinks by 0.557 ns. The reset's bound is one period of each mode.
+- Every other target holds unchanged. A slot of 36,628 cycles takes 298 us at 122.88 MHz.
+- Power, IR drop and electromigration are taken at 8.138 ns, with the testbench's activity at that period, so the currents grow by about 7%.
+
+The tightest stage at the new period is the SRAM read. The macro's access time at the slow corner (6.4 to 6.6 ns) with the 5% derate, the setup uncertainty and the read register's setup leave about 0.5 ns for the wire and the clock skew, against about 1.0 ns at 8.695 ns. Since that read register also starts the lanes' read paths, neither side can lend the other much time by clock latency. The grade uses no such latency, and its floorplan keeps the macro places of 1.x.
+
+The grade's pins are placed from a table written from the routed 1.1 layout, so their shapes, layers and order are those of 1.1 whatever netlist the grade's synthesis gives. The grid script is that of 1.x, whose TopMetal1 stripes take their pitch and offset from the core, so the supply pins are the same too.
+
 Verification
 ============
 

@@ -191,3 +191,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 715,973
+   * - r23
+     - 122.88 MHz grade: the 1.1 layout timed at 8.138 ns (-0.129 ns, 12 failing endpoints), then the 1.1 RTL synthesised at 8.138 ns and laid out twice, the second time with the 1.1 pins from a table; partial sign-off passes, whole sign-off of the grade in a working build
+     - +0.344
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 730,137

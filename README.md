@@ -1,12 +1,12 @@
 # Telluride-JD
 
-Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a base station. For each uplink slot it buffers the samples of eight receive antennas, takes the combined code-and-channel responses of up to eight users, and returns 8-bit soft decisions for every active user. It runs on one 115 MHz clock and is laid out flat on IHP SG13G2 with seven single-port SRAMs, four complex multiply-accumulate lanes and a binary16 Cholesky and substitution unit.
+Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a base station. For each uplink slot it buffers the samples of eight receive antennas, takes the combined code-and-channel responses of up to eight users, and returns 8-bit soft decisions for every active user. It runs on one clock, at 115 MHz in releases 1.0 and 1.1 and at 122.88 MHz in the release 1.2 grade, and is laid out flat on IHP SG13G2 with seven single-port SRAMs, four complex multiply-accumulate lanes and a binary16 Cholesky and substitution unit.
 
 ![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: release 1.1 is signed off and made from commit 8c5af71; release 1.0 is signed off and made from commit 1cd0370.** Release 1.1 adds diagonal loading (the MMSE form of the detector) as an ECO on the 1.0 layout. In run r22 a clean checkout of 8c5af71 with an empty build folder ran `make signoff`, which rebuilt the 1.0 layout bit for bit and signed it off (`SIGNOFF PASS telluride_jd: 29 passed`), rebuilt the ECO layout of r19 bit for bit and signed it off (`SIGNOFF PASS telluride_jd_mmse: 30 passed`), ran every own check of the project on both layouts with each bad input failing, and exited 0 (3 h 35 min). In the same checkout `signoff run signoff/telluride_jd_mmse.toml --release` gave `SIGNOFF PASS telluride_jd_mmse: 31 passed` with nothing open (`runs/r22_release_1_1.rst`). `signoff/pending` is empty. Commits after 8c5af71 change only documents: the README, the run records, the integration notes' text and the generated tables as r22 wrote them.
+**Status: release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz. Release 1.2, the 122.88 MHz grade of release 1.1, is laid out and not yet signed off in full.** The run records give each sign-off: r17 for 1.0, r22 for 1.1 and r23 for the grade's layout (`runs/`). `signoff/pending` lists what is open.
 
-Release 1.0: from a clean checkout of 1cd0370 with an empty build folder, `make signoff` rebuilt the design, its whole sign-off gave `SIGNOFF PASS telluride_jd: 29 passed`, every own check of the project passed and make exited 0 (2 h 42 min), and `signoff run signoff/telluride_jd.toml --release` in the same checkout gave `SIGNOFF PASS telluride_jd: 30 passed` with nothing open (24 min); run r17, `runs/r17_release.rst`. The release layout is byte-identical to the one of run r16. The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um.
+The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. All three releases share it, with the same pins, keep-out and supply stripes.
 
 ## Targets
 
