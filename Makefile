@@ -338,7 +338,8 @@ signoff-release-1.1: mmse-layout mmse-synth
 	$(MAKE) mmse-integration-tables
 	$(SIGNOFF_LOCK) signoff run signoff/$(TOP)_mmse.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) mmse-timing-agreement mmse-timing-agreement-fault
-	$(MAKE) mmse-check-em mmse-check-em-fault
+	$(MAKE) mmse-check-em
+	$(MAKE) mmse-check-em-fault
 
 signoff-release-1.0: layout
 	$(MAKE) check-release-1.0 check-release-1.0-fault

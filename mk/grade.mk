@@ -123,7 +123,8 @@ grade-integration-tables: $(GRADE_SOURCE)/ready
 
 # SIGN-OFF CHAIN
 # The grade's own checks, its sign-off under the lock that keeps the sign-off runs apart, and the checks that
-# read the sign-off's results. The abstract is compared with 1.1's for the supply pins and the keep-out.
+# read the sign-off's results. The abstract is compared with 1.1's for the supply pins and the keep-out. The
+# electromigration check and its bad inputs run one after the other, because both write the check's log.
 .PHONY: signoff-release-1.2 grade-checks
 grade-checks: $(GRADE_SOURCE)/ready
 	$(GRADE_MAKE) model-test factor-bench
@@ -145,4 +146,5 @@ signoff-release-1.2: grade-layout
 	$(MAKE) grade-integration-tables
 	$(SIGNOFF_LOCK) signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) grade-timing-agreement grade-timing-agreement-fault
-	$(MAKE) grade-check-em grade-check-em-fault
+	$(MAKE) grade-check-em
+	$(MAKE) grade-check-em-fault
