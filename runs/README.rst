@@ -199,3 +199,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 730,137
+   * - r24
+     - release 1.2: make signoff of the three releases from a clean checkout of 053aef6, exit 0 in 1 h 33 min: 1.0 SIGNOFF PASS 29 and 1.1 SIGNOFF PASS 30 (both layouts bit for bit as r17 and r22), the 122.88 MHz grade SIGNOFF PASS 30 and --release PASS 31, every own check passed on the three layouts
+     - +0.344
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 730,136

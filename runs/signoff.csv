@@ -18,6 +18,25 @@ telluride_jd,setup_slack_ns,0.428975
 telluride_jd,synth_cells,41579
 telluride_jd,timed_endpoints,24618
 telluride_jd,wire_length_um,2.35244e+06
+telluride_jd_122m88,bench_idle_from_ns,883
+telluride_jd_122m88,bench_idle_to_ns,82263
+telluride_jd_122m88,bench_load_from_ns,62105
+telluride_jd_122m88,bench_load_to_ns,360176
+telluride_jd_122m88,bench_partial_from_ns,49996
+telluride_jd_122m88,bench_slot_cycles,36628
+telluride_jd_122m88,cell_area_um2,730136
+telluride_jd_122m88,core_area_um2,3.05955e+06
+telluride_jd_122m88,die_area_um2,3.13737e+06
+telluride_jd_122m88,excepted_endpoints,3686
+telluride_jd_122m88,exceptions,8
+telluride_jd_122m88,hold_slack_ns,0.104868
+telluride_jd_122m88,max_delays_ns,48.138
+telluride_jd_122m88,period_ns,8.138
+telluride_jd_122m88,power_mw,25.4266
+telluride_jd_122m88,setup_slack_ns,0.344198
+telluride_jd_122m88,synth_cells,42536
+telluride_jd_122m88,timed_endpoints,24930
+telluride_jd_122m88,wire_length_um,2.48585e+06
 telluride_jd_mmse,bench_idle_from_ns,944
 telluride_jd_mmse,bench_idle_to_ns,87904
 telluride_jd_mmse,bench_load_from_ns,66364

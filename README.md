@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz. Release 1.2, the 122.88 MHz grade of release 1.1, is laid out and not yet signed off in full.** The run records give each sign-off: r17 for 1.0, r22 for 1.1 and r23 for the grade's layout (`runs/`). `signoff/pending` lists what is open.
+**Status: release 1.2, the 122.88 MHz grade of release 1.1, is signed off and made from commit 053aef6; release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz.** The run records give each sign-off: r17 for 1.0, r22 for 1.1, and r24 for the three releases from one clean checkout (`runs/`). `signoff/pending` is empty.
 
 The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. All three releases share it, with the same pins, keep-out and supply stripes.
 
@@ -58,14 +58,57 @@ The ECO layout of r22 is the one of r19 and r20 rebuilt bit for bit, so r20 gave
 
 To build the views of each release: `make handoff` writes those of 1.0 into `build/handoff/`, and `make mmse-layout mmse-handoff` those of 1.1 into `build/mmse/work/handoff/`. `make mmse-TARGET` runs any project target on the patched copy and the ECO layout (for example `make mmse-sim`, `make mmse-check-scan`), and `make loading-slack` times the candidate places of the add on both layouts.
 
+## Release 1.2
+
+Release 1.2 is a 122.88 MHz speed grade of release 1.1 (8.138 ns, 96 times the chip rate), for a chip that clocks the detector from its baseband clock. It is made from commit 053aef6 and signed off in run r24 (`runs/r24_release_1_2.rst`), with the trial timing and the layouts in r23 (`runs/r23_grade_122m88.rst`). Its function, RTL, reference model and testbench are release 1.1's, and so are its pins, pin order, outline, keep-out and supply stripes; only the implementation is new:
+
+![Routed layout of the 122.88 MHz grade (run r23; r24 rebuilt it bit for bit)](runs/r23_grade_routed.png)
+
+
+- `mk/grade.mk` builds the grade in its own copy of the patched 1.1 sources (`build/grade/src`) and its own build folder (`build/grade/flow`). Over that copy it lays `grade/`: its design file, its functional constraints at 8.138 ns (the port budgets in ns as in 1.x, the reset bound one period), its flow settings and a floorplan that places every signal pin from `grade/flow/pins.txt`, the table of the 1.1 layout's pins (`make check-grade-pins` holds it to the 1.1 DEF). Its synthesis script is the 1.x script at the higher effort (`tools/grade/`).
+- The first layout, with the 1.x floorplan unchanged, met timing (+0.411 ns) but moved 85 of 123 pins; with the pin table the second met +0.343 ns, and that is the release layout. Neither macro moves nor clock latency was needed, so no register has latency (design review, S3).
+- `signoff/telluride_jd_122m88.toml` is its sign-off with the locked limits, and its `[frozen]` table holds ports, pins, pin order and outline to the 1.1 DEF. That table skips supply pins (r23), so `make check-abstract` compares the grade's abstract with 1.1's for the outline, each supply pin shape and the keep-out.
+- `make` still rebuilds the 1.0 and 1.1 layouts bit for bit (`make check-release-1.0`, `make check-release-1.1`, r24).
+
+| target | limit | release 1.2, 122.88 MHz (r24) | release 1.1, 115 MHz (r22, r24) |
+|---|---|---|---|
+| setup, func, slow / typical / fast, 5% OCV | slack >= 0 | +0.344 / +2.400 / +2.911 ns | +0.429 / +3.020 / +3.369 ns |
+| hold, func, slow / typical / fast | slack >= 0 | +0.273 / +0.167 / +0.105 ns | +0.274 / +0.170 / +0.108 ns |
+| setup and hold, shift, slow / fast | slack >= 0 | +26.181 ns setup slow, +0.105 ns hold fast | +26.107 ns, +0.108 ns |
+| TNS, both modes, every corner | 0 | 0 | 0 |
+| slot time, eight users | at most 40,000 cycles | 36,628 cycles | 36,628 cycles |
+| diagonal step | at most 10 cycles | 5 cycles | 5 cycles |
+| idle and partial-load power | at most 15% and 45% of full load | 7.7%, 21.9% (29.56 mW at full load, at 8.138 ns) | 9.0%, 22.5% (27.10 mW) |
+| flops behind clock gates | at least 90% | 98.4% | 98.4% |
+| static IR drop | at most 3% | 0.061% | 0.064% |
+| DC electromigration | within the technology LEF | worst 0.109 of the limit | worst 0.118 |
+| mean clock arrival slow / fast, clock skew, worst clock slew | | 1.749 / 0.742 ns, 0.238 ns, 54 ps | 1.667 / 0.745 ns, 0.281 ns, 81 ps |
+| scan chains | within one flop of each other | 606 and 607 flops | 604 and 605 flops |
+| cells synthesised, placed; utilization | | 42,536, 49,716; 55.9% | 42,270, 49,399; 55.4% |
+| coverage, mutants | 90%; 85% and 70% | 99.3% and 96.1%; 29 of 30 and 15 of 20 | the same |
+| DRC, LVS | none | 0, clean | 0, clean |
+| power-up probes, RTL and netlist | every start passes | 150 of 150, 11 of 11 | 150 of 150, 11 of 11 |
+
+The grade's sign-off took 29 minutes and its release run 17 in r24.
+
+To build the views of each release:
+
+| release | made from | commands | views in |
+|---|---|---|---|
+| 1.0, 115 MHz | 1cd0370 | `make handoff` | `build/handoff/` |
+| 1.1, 115 MHz | 8c5af71 | `make mmse-layout mmse-handoff` | `build/mmse/work/handoff/` |
+| 1.2, 122.88 MHz | 053aef6 | `make grade-layout grade-handoff` | `build/grade/work/handoff/` |
+
+A checkout of 053aef6 or later builds all three. `make grade-TARGET` runs any project target in the grade's copy (for example `make grade-check-scan`, `make grade-power-report`), and `make grade-trial` times a routed layout at 8.138 ns with its endpoints grouped by cause.
+
 ## Using it
 
 The design needs the installed tools (see `tools/README.rst` for which tool runs each step), IHP SG13G2 in `$PDK_ROOT` and OpenROAD-flow-scripts' platform files in `$FLOW_HOME`, plus the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check, then the ECO configuration's lock, design and testbench checks and the patched model's self-test |
-| `make signoff` | both releases: the 1.0 flow and the ECO, each release's whole sign-off, and the project's own checks on each layout, the two releases side by side. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks on the patched copy and the ECO layout, and the frozen exceptions against the ECO stage's list. Both releases took 3 h 35 min from a clean checkout in r22, most of it in the simulator's bench builds (about 20 minutes each) |
+| `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check, then the ECO configuration's lock, design and testbench checks and the patched model's self-test, and the 122.88 MHz grade through global placement with its floorplan check, the equivalence of its placed netlist and its early sign-off |
+| `make signoff` | the three releases side by side: the 1.0 flow, the ECO of 1.1 and the grade's flow, each release's whole sign-off (one at a time), and the project's own checks on each layout. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks on the patched copy and the ECO layout, the rebuilt DEF against r22, and the frozen exceptions against the ECO stage's list. For the grade the same checks at 8.138 ns in its copy, the pin table, the abstract against 1.1's and the trial timing of the 1.1 layout at 8.138 ns. The three took 1 h 33 min from a clean checkout in r24 |
 | `make` | the whole flow from synthesis through the ECO stage to GDS, the abstract LEF, the stand-alone SDCs and the Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
@@ -90,6 +133,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `tools/` | everything that names the tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
+| `grade/` | the 122.88 MHz grade: its design file, functional constraints, flow settings, floorplan and pin table, laid over a copy of the 1.1 sources |
 | `eco/` | the release 1.1 ECO: the patch of the RTL, model and testbench, the added logic, its constraints, the ECO stage and its picture script |
 | `runs/` | the run table and a record of each run |
 
@@ -135,9 +179,9 @@ The integration notes (`doc/integration.rst`) give the pins, supply stripes, kee
 
 - On release 1.1's RTL the sign-off's default draw catches 29 of 30 and 15 of 20, and its survivors (15, 90, 92, 97, 103, 104) are among those above (r19).
 - Release 1.1: the received copy takes the loading of every word 0, a malformed one included, as it takes the other fields of word 0 in 1.0. The next good word 0 overwrites it before its slot starts, so no port shows it, and for the same reason no port can tell the active copy of the loading from the received one. The testbench checks instead that each slot keeps its own loading when slots with different loadings follow each other under a held output.
-- `make signoff` takes 3 h 35 min (r22), because each of the simulator's bench builds compiles in one process for about 20 minutes, and the two releases' chains wait on them in turn.
 - The probes from random power-up states sample 150 RTL starts and 11 netlist starts, and they preset the last synchroniser flop, because the simulators clear flops on the edge of the reset and not on its level (specification, Verification).
 - Coverage leaves the binary16 zero-times-infinity case unreached, though the specification allows it, and two factor-unit branches that no K from 1 to 8 reaches.
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 425 compare points in the lanes' multipliers (r16, r17). Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
 - The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, so their port slacks lie within 0.5 ps of the source constraints' (r16, r17).
+- `make signoff` runs an electromigration check and its bad-input target of the 1.1 and grade chains side by side, and both run the current-density check on the same log files at once (r24). The figures agreed, but the two writers of one file are a race that a rerun could expose.
