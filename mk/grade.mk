@@ -112,14 +112,23 @@ grade-trial: scripts/grade/trial_timing.tcl scripts/grade/trial_table.py grade/c
 	python3 scripts/grade/trial_table.py $(TRIAL_OUT)/endpoints.tsv --title "$(TRIAL_ODB) at $(GRADE_PERIOD_NS) ns, slow corner"
 
 # INTEGRATION TABLES
-# The grade's tables and power report, written in its copy and collected into doc/generated/grade.
+# The grade's tables, written in its copy and collected into doc/generated/grade, and its power table, written
+# here from the grade's power results at its period. The copy's own power table is not taken, because a
+# refresh of the copy puts back the 1.0 table that the sources hold. The table must name the grade's netlist
+# and period.
+GRADE_POWER_PLUSARGS = $(subst +period_ns=$(PERIOD_NS),+period_ns=$(GRADE_PERIOD_NS),$(POWER_PLUSARGS))
 .PHONY: grade-integration-tables
 grade-integration-tables: $(GRADE_SOURCE)/ready
 	$(GRADE_MAKE) integration-tables integration-tables-fault power-report
 	mkdir -p doc/generated/grade
 	for table in clock keepout pins scan supply; do \
 		sed "s|$(CURDIR)/||g" $(GRADE_SOURCE)/doc/generated/$$table.rst > doc/generated/grade/$$table.rst; done
-	sed "s|$(CURDIR)/||g; s|$(GRADE_SOURCE)/||g" $(GRADE_SOURCE)/doc/generated/power.rst > doc/generated/grade/power.rst
+	tclsh scripts/power/power_report.tcl -plusargs "$(GRADE_POWER_PLUSARGS)" -run $(RUN_NAME) \
+		-report $(GRADE)/power_report.rpt -rst $(GRADE)/power.rst \
+		$(foreach load,full:workload partial:partial idle:idle,$(subst :, ,$(load)) $(GRADE)/work/power/$(lastword $(subst :, ,$(load))))
+	sed "s|$(CURDIR)/||g" $(GRADE)/power.rst > doc/generated/grade/power.rst
+	grep -q 'build/grade/flow/10_final.v' doc/generated/grade/power.rst
+	grep -q '+period_ns=$(GRADE_PERIOD_NS)' doc/generated/grade/power.rst
 
 # SIGN-OFF CHAIN
 # The grade's own checks, its sign-off under the lock that keeps the sign-off runs apart, and the checks that
