@@ -207,3 +207,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 730,136
+   * - r25
+     - release 1.2 from a10c309 (the electromigration check and its bad inputs one after the other): make signoff of the three releases from a clean checkout, exit 0 in 1 h 36 min, SIGNOFF PASS 29, 30 and 30, --release of the grade PASS 31; layouts and figures as r24
+     - +0.344
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 730,136

@@ -2,7 +2,7 @@
 r24: release 1.2, make signoff of the three releases at 053aef6
 ==================================================================
 
-A clean clone of commit 053aef6 with an empty build folder ran ``make signoff SIGNOFF_OPTIONS=--record RUN_NAME=r24`` from 13:00 to 14:33 (5,555 s), and make exited 0: release 1.0 and the ECO layout of release 1.1 were rebuilt bit for bit and signed off, the 122.88 MHz grade was synthesised, laid out and signed off, and every own check of the project passed on the three layouts, each bad input failing. In the same checkout ``signoff run signoff/telluride_jd_122m88.toml --release --out build/signoff/release_122m88`` then gave ``SIGNOFF PASS telluride_jd_122m88: 31 passed; not applicable: rebuilt, levels, faults`` with nothing open (14:32 to 14:49, 996 s). Release 1.2 is made from commit 053aef6.
+A clean clone of commit 053aef6 with an empty build folder ran ``make signoff SIGNOFF_OPTIONS=--record RUN_NAME=r24`` from 13:00 to 14:33 (5,555 s), and make exited 0: release 1.0 and the ECO layout of release 1.1 were rebuilt bit for bit and signed off, the 122.88 MHz grade was synthesised, laid out and signed off, and every own check of the project passed on the three layouts, each bad input failing. In the same checkout ``signoff run signoff/telluride_jd_122m88.toml --release --out build/signoff/release_122m88`` then gave ``SIGNOFF PASS telluride_jd_122m88: 31 passed; not applicable: rebuilt, levels, faults`` with nothing open (14:32 to 14:49, 996 s). The race that this run showed in ``make signoff`` (Noticed) was mended in a10c309, and release 1.2 is made from that commit in run r25, which gave every figure of this run again (``runs/r25_release_1_2.rst``).
 
 The three chains ran side by side (``make -j 3``), each layout stage at four threads, and the sign-offs one at a time under the lock. The simulator's bench builds now split their C++ into files and compile with six jobs (baaa320): the RTL power-up bench built in 43 to 66 s and the gate-level bench in 188 to 199 s, where each bench build took about 20 minutes in one process in r22. ``make signoff`` of two releases took 3 h 35 min in r22; of three, 1 h 33 min here.
 
@@ -90,5 +90,5 @@ Full-load power rises from 27.10 to 29.56 mW, 9% for 7% more clock; the grade's 
 Noticed
 =======
 
-- ``make grade-check-em grade-check-em-fault`` under ``-j 3`` started the current-density check twice side by side, once for each target, each writing the same log; both gave 0.1093 and the fault target then ran its bad inputs. The 1.1 pair has the same shape. The result stands, but the two writers of one file are a race.
+- ``make grade-check-em grade-check-em-fault`` under ``-j 3`` started the current-density check twice side by side, once for each target, each writing the same log; both gave 0.1093 and the fault target then ran its bad inputs. The 1.1 pair has the same shape. The result stands, but the two writers of one file are a race; a10c309 runs the two one after the other (r25).
 - The sign-off's own power figure (25.43 mW) is its own estimate; the project's ratios come from the gate-level testbench above.

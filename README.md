@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: release 1.2, the 122.88 MHz grade of release 1.1, is signed off and made from commit 053aef6; release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz.** The run records give each sign-off: r17 for 1.0, r22 for 1.1, and r24 for the three releases from one clean checkout (`runs/`). `signoff/pending` is empty.
+**Status: release 1.2, the 122.88 MHz grade of release 1.1, is signed off and made from commit a10c309; release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz.** The run records give each sign-off: r17 for 1.0, r22 for 1.1, and r25 for the three releases from one clean checkout (`runs/`). `signoff/pending` is empty.
 
 The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. All three releases share it, with the same pins, keep-out and supply stripes.
 
@@ -60,17 +60,18 @@ To build the views of each release: `make handoff` writes those of 1.0 into `bui
 
 ## Release 1.2
 
-Release 1.2 is a 122.88 MHz speed grade of release 1.1 (8.138 ns, 96 times the chip rate), for a chip that clocks the detector from its baseband clock. It is made from commit 053aef6 and signed off in run r24 (`runs/r24_release_1_2.rst`), with the trial timing and the layouts in r23 (`runs/r23_grade_122m88.rst`). Its function, RTL, reference model and testbench are release 1.1's, and so are its pins, pin order, outline, keep-out and supply stripes; only the implementation is new:
+Release 1.2 is a 122.88 MHz speed grade of release 1.1 (8.138 ns, 96 times the chip rate), for a chip that clocks the detector from its baseband clock. It is made from commit a10c309 and signed off in run r25 (`runs/r25_release_1_2.rst`): from a clean checkout, `make signoff` gave SIGNOFF PASS for the three releases with every own check passing and exit 0 in 1 h 36 min, and the grade's `--release` run passed with nothing open. The trial timing and the layouts are in r23 (`runs/r23_grade_122m88.rst`), and the figures below in r24 (`runs/r24_release_1_2.rst`), the same run at 053aef6, whose figures r25 gave again; a10c309 only runs the electromigration check and its bad inputs one after the other. After the release, 2d41efd mended the grade's power table of the integration notes, which a10c309 writes with 1.0's figures; the grade's power check and hand-off power report were right (r25). Its function, RTL, reference model and testbench are release 1.1's, and so are its pins, pin order, outline, keep-out and supply stripes; only the implementation is new:
 
-![Routed layout of the 122.88 MHz grade (run r23; r24 rebuilt it bit for bit)](runs/r23_grade_routed.png)
+![Routed layout of the 122.88 MHz grade (run r23; r24 and r25 rebuilt it bit for bit)](runs/r23_grade_routed.png)
 
 
 - `mk/grade.mk` builds the grade in its own copy of the patched 1.1 sources (`build/grade/src`) and its own build folder (`build/grade/flow`). Over that copy it lays `grade/`: its design file, its functional constraints at 8.138 ns (the port budgets in ns as in 1.x, the reset bound one period), its flow settings and a floorplan that places every signal pin from `grade/flow/pins.txt`, the table of the 1.1 layout's pins (`make check-grade-pins` holds it to the 1.1 DEF). Its synthesis script is the 1.x script at the higher effort (`tools/grade/`).
 - The first layout, with the 1.x floorplan unchanged, met timing (+0.411 ns) but moved 85 of 123 pins; with the pin table the second met +0.343 ns, and that is the release layout. Neither macro moves nor clock latency was needed, so no register has latency (design review, S3).
 - `signoff/telluride_jd_122m88.toml` is its sign-off with the locked limits, and its `[frozen]` table holds ports, pins, pin order and outline to the 1.1 DEF. That table skips supply pins (r23), so `make check-abstract` compares the grade's abstract with 1.1's for the outline, each supply pin shape and the keep-out.
-- `make` still rebuilds the 1.0 and 1.1 layouts bit for bit (`make check-release-1.0`, `make check-release-1.1`, r24).
+- The sign-off's `equiv` check proves the routed netlist equal to the grade's own synthesis, and its `rtl` check compares it with the 1.1 RTL: every output, clock, reset and macro input proved, and 4,433 of 4,858 registers' next states, the other 425 compare points in the lanes' multipliers resting on 64 random runs of 20,000 cycles with no difference, as on 1.0 and 1.1 (r24). The project's own equivalence step, in CI, proves the grade's placed netlist equal to the 1.1 RTL.
+- `make` still rebuilds the 1.0 and 1.1 layouts bit for bit (`make check-release-1.0`, `make check-release-1.1`, r24, r25).
 
-| target | limit | release 1.2, 122.88 MHz (r24) | release 1.1, 115 MHz (r22, r24) |
+| target | limit | release 1.2, 122.88 MHz (r24, r25) | release 1.1, 115 MHz (r22, r24) |
 |---|---|---|---|
 | setup, func, slow / typical / fast, 5% OCV | slack >= 0 | +0.344 / +2.400 / +2.911 ns | +0.429 / +3.020 / +3.369 ns |
 | hold, func, slow / typical / fast | slack >= 0 | +0.273 / +0.167 / +0.105 ns | +0.274 / +0.170 / +0.108 ns |
@@ -89,7 +90,7 @@ Release 1.2 is a 122.88 MHz speed grade of release 1.1 (8.138 ns, 96 times the c
 | DRC, LVS | none | 0, clean | 0, clean |
 | power-up probes, RTL and netlist | every start passes | 150 of 150, 11 of 11 | 150 of 150, 11 of 11 |
 
-The grade's sign-off took 29 minutes and its release run 17 in r24.
+The grade's sign-off took 29 to 30 minutes and its release run 17 (r24, r25).
 
 To build the views of each release:
 
@@ -97,9 +98,9 @@ To build the views of each release:
 |---|---|---|---|
 | 1.0, 115 MHz | 1cd0370 | `make handoff` | `build/handoff/` |
 | 1.1, 115 MHz | 8c5af71 | `make mmse-layout mmse-handoff` | `build/mmse/work/handoff/` |
-| 1.2, 122.88 MHz | 053aef6 | `make grade-layout grade-handoff` | `build/grade/work/handoff/` |
+| 1.2, 122.88 MHz | a10c309 | `make grade-layout grade-handoff` | `build/grade/work/handoff/` |
 
-A checkout of 053aef6 or later builds all three. `make grade-TARGET` runs any project target in the grade's copy (for example `make grade-check-scan`, `make grade-power-report`), and `make grade-trial` times a routed layout at 8.138 ns with its endpoints grouped by cause.
+A checkout of a10c309 or later builds all three. `make grade-TARGET` runs any project target in the grade's copy (for example `make grade-check-scan`, `make grade-power-report`), and `make grade-trial` times a routed layout at 8.138 ns with its endpoints grouped by cause.
 
 ## Using it
 
@@ -108,7 +109,7 @@ The design needs the installed tools (see `tools/README.rst` for which tool runs
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks of the sign-off, the model's self-test, the factor-unit bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check, then the ECO configuration's lock, design and testbench checks and the patched model's self-test, and the 122.88 MHz grade through global placement with its floorplan check, the equivalence of its placed netlist and its early sign-off |
-| `make signoff` | the three releases side by side: the 1.0 flow, the ECO of 1.1 and the grade's flow, each release's whole sign-off (one at a time), and the project's own checks on each layout. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks on the patched copy and the ECO layout, the rebuilt DEF against r22, and the frozen exceptions against the ECO stage's list. For the grade the same checks at 8.138 ns in its copy, the pin table, the abstract against 1.1's and the trial timing of the 1.1 layout at 8.138 ns. The three took 1 h 33 min from a clean checkout in r24 |
+| `make signoff` | the three releases side by side: the 1.0 flow, the ECO of 1.1 and the grade's flow, each release's whole sign-off (one at a time), and the project's own checks on each layout. For 1.0: the rebuilt DEF against r17, and the own checks (timing agreement with the sign-off, scan shift, four-state reset, electromigration, hand-off views and constraints, slot-number check, power ratios, gated flops, clock figures, integration tables, hand-off, power-up states). For 1.1 the same checks on the patched copy and the ECO layout, the rebuilt DEF against r22, and the frozen exceptions against the ECO stage's list. For the grade the same checks at 8.138 ns in its copy, the pin table, the abstract against 1.1's and the trial timing of the 1.1 layout at 8.138 ns. The three took 1 h 33 to 1 h 36 min from a clean checkout (r24, r25) |
 | `make` | the whole flow from synthesis through the ECO stage to GDS, the abstract LEF, the stand-alone SDCs and the Liberty models, in about 5 minutes |
 | `make handoff` | the hand-off views (GDS, abstract LEF, slow and fast Liberty of each mode, netlist, SPEF, stand-alone SDC of each mode, power report) after `make check-views` and `make check-sdc`, in `build/handoff/` |
 | `make power-report` | the power at full, partial and idle load from the gate-level testbench on the final netlist, in `build/power/handoff_power.rpt` and the table of the integration notes |
@@ -184,4 +185,3 @@ The integration notes (`doc/integration.rst`) give the pins, supply stripes, kee
 - ``m_soft_tready`` is not registered at its pin, because the AXI4-Stream handshake decides in the same cycle whether the output register loads.
 - The equivalence of the routed netlist rests on random cycles for 425 compare points in the lanes' multipliers (r16, r17). Glitch power is not counted, and SRAM power comes from the kit's typical Liberty (estimates).
 - The hand-off SDCs count the port budgets from one register near the mean clock arrival instead of the mean itself, so their port slacks lie within 0.5 ps of the source constraints' (r16, r17).
-- `make signoff` runs an electromigration check and its bad-input target of the 1.1 and grade chains side by side, and both run the current-density check on the same log files at once (r24). The figures agreed, but the two writers of one file are a race that a rerun could expose.
