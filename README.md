@@ -140,7 +140,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
 
-Release 1.0 is commit 1cd0370, signed off in run r17 (`runs/r17_release.rst`): from a clean checkout of it, `make signoff` passed as a whole with `SIGNOFF PASS telluride_jd: 29 passed` and exit 0, and `signoff run signoff/telluride_jd.toml --release` gave `SIGNOFF PASS telluride_jd: 30 passed`. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis through the ECO stage to GDS and the hand-off views, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release is named by its commit and no `v1.0` tag was made. The commits from 1cd0370 to 893d183 change only documents. Those of release 1.1 after them leave the 1.0 RTL, model, testbench, constraints and layout stages as they are, and `make check-release-1.0` holds the rebuilt DEF to r17's (run r22); they changed the make files (the ECO's targets, the content stamps), added the slack report of the candidate places of the add, changed the stand-alone SDC script (a reference register that shares no clock gate with a port register, which leaves 1.0's SDCs byte for byte as r17 wrote them), the chain-balance check and the documents.
+Release 1.0 is commit 1cd0370, signed off in run r17 (`runs/r17_release.rst`): from a clean checkout of it, `make signoff` passed as a whole with `SIGNOFF PASS telluride_jd: 29 passed` and exit 0, and `signoff run signoff/telluride_jd.toml --release` gave `SIGNOFF PASS telluride_jd: 30 passed`. It holds the RTL and its testbench, the reference model, the constraints of both modes, the flow from synthesis through the ECO stage to GDS and the hand-off views, the sign-off configuration with the locked limits, the specification, interface, design review and integration notes, and the run records. `signoff/pending` is empty. The repository keeps no tags, so the release is named by its commit and no `v1.0` tag was made. The commits from 1cd0370 to 893d183 change only documents. Those of release 1.1 after them leave the 1.0 RTL, model, testbench, constraints and layout stages as they are, and `make check-release-1.0` holds the rebuilt DEF to r17's (run r22); they changed the make files (the ECO's targets, the content stamps), added the slack report of the candidate places of the add, changed the stand-alone SDC script (a reference register that shares no clock gate with a port register, which leaves 1.0's SDCs byte for byte as r17 wrote them), the chain-balance check and the documents. The commits of release 1.2 keep both layouts bit for bit (r24, r25); for 1.0 and 1.1 they changed the simulator's bench build options, the power checks' testbench period (now the build's period, 8.695 ns for both), the log path of the equivalence step, the views check (a slow table read at the fast table's points, and a seventh bad input) and `make signoff`, which now runs the three releases.
 
 `make handoff` builds, checks and collects the views of the release in `build/handoff/`, with a `SHA256SUMS` file:
 
