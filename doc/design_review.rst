@@ -197,7 +197,7 @@ The plan of the 122.88 MHz grade, release 1.1 laid out afresh at 8.138 ns, and t
      - A layout with 17% idle power, 88% gated flops, an 11-cycle diagonal step or electromigration at 1.05 of the limit meets every entry of the grade's limits.
      - serious
      - No change to the limits, because the sign-off measures none of these figures and the 1.x limits do not hold them either. The project's own checks hold them on the grade's layout as on 1.0 and 1.1.
-     - ``make signoff``: the power ratios, gated flops and electromigration of the grade's layout, and the factor-unit bench for the diagonal step
+     - ``make signoff``: the power ratios, gated flops and electromigration of the grade's layout, and the factor-unit bench for the diagonal step (r24, r25: 7.7% and 21.9%, 98.4%, 0.1093 of the limit, 5 cycles)
    * - S2
      - The SRAM read stage keeps about 0.5 ns for wire and skew at 8.138 ns, down from about 1.0 ns, and its register also starts a read path, so clock latency cannot help both sides. The plan's remedy for the read path is an RTL change, which the grade excludes.
      - moderate

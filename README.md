@@ -60,16 +60,17 @@ To build the views of each release: `make handoff` writes those of 1.0 into `bui
 
 ## Release 1.2
 
-Release 1.2 is a 122.88 MHz speed grade of release 1.1 (8.138 ns, 96 times the chip rate), for a chip that clocks the detector from its baseband clock. It is made from commit a10c309 and signed off in run r25 (`runs/r25_release_1_2.rst`): from a clean checkout, `make signoff` gave SIGNOFF PASS for the three releases with every own check passing and exit 0 in 1 h 36 min, and the grade's `--release` run passed with nothing open. The trial timing and the layouts are in r23 (`runs/r23_grade_122m88.rst`), and the figures below in r24 (`runs/r24_release_1_2.rst`), the same run at 053aef6, whose figures r25 gave again; a10c309 only runs the electromigration check and its bad inputs one after the other. After the release, 2d41efd mended the grade's power table of the integration notes, which a10c309 writes with 1.0's figures; the grade's power check and hand-off power report were right (r25). Its function, RTL, reference model and testbench are release 1.1's, and so are its pins, pin order, outline, keep-out and supply stripes; only the implementation is new:
+Release 1.2 is a 122.88 MHz speed grade of release 1.1 (8.138 ns, 96 times the chip rate), for a chip that clocks the detector from its baseband clock. It is made from commit a10c309 and signed off in run r25. Its function, RTL, reference model and testbench are release 1.1's, and so are its pins, pin order, outline, keep-out and supply stripes; only the implementation is new.
 
 ![Routed layout of the 122.88 MHz grade (run r23; r24 and r25 rebuilt it bit for bit)](runs/r23_grade_routed.png)
-
 
 - `mk/grade.mk` builds the grade in its own copy of the patched 1.1 sources (`build/grade/src`) and its own build folder (`build/grade/flow`). Over that copy it lays `grade/`: its design file, its functional constraints at 8.138 ns (the port budgets in ns as in 1.x, the reset bound one period), its flow settings and a floorplan that places every signal pin from `grade/flow/pins.txt`, the table of the 1.1 layout's pins (`make check-grade-pins` holds it to the 1.1 DEF). Its synthesis script is the 1.x script at the higher effort (`tools/grade/`).
 - The first layout, with the 1.x floorplan unchanged, met timing (+0.411 ns) but moved 85 of 123 pins; with the pin table the second met +0.343 ns, and that is the release layout. Neither macro moves nor clock latency was needed, so no register has latency (design review, S3).
 - `signoff/telluride_jd_122m88.toml` is its sign-off with the locked limits, and its `[frozen]` table holds ports, pins, pin order and outline to the 1.1 DEF. That table skips supply pins (r23), so `make check-abstract` compares the grade's abstract with 1.1's for the outline, each supply pin shape and the keep-out.
 - The sign-off's `equiv` check proves the routed netlist equal to the grade's own synthesis, and its `rtl` check compares it with the 1.1 RTL: every output, clock, reset and macro input proved, and 4,433 of 4,858 registers' next states, the other 425 compare points in the lanes' multipliers resting on 64 random runs of 20,000 cycles with no difference, as on 1.0 and 1.1 (r24). The project's own equivalence step, in CI, proves the grade's placed netlist equal to the 1.1 RTL.
 - `make` still rebuilds the 1.0 and 1.1 layouts bit for bit (`make check-release-1.0`, `make check-release-1.1`, r24, r25).
+
+Sign-off: from a clean checkout of a10c309, `make signoff` gave SIGNOFF PASS for the three releases with every own check passing and exit 0 in 1 h 36 min, and the grade's `--release` run passed with nothing open (`runs/r25_release_1_2.rst`). The trial timing and the layouts are in r23 (`runs/r23_grade_122m88.rst`). The figures below are from r24 (`runs/r24_release_1_2.rst`), the same run at 053aef6, which r25 repeated figure for figure; a10c309 only runs the electromigration check and its bad inputs one after the other. After the release, 2d41efd mended the grade's power table in the integration notes, which a10c309 writes with 1.0's figures; the grade's power check and hand-off power report were right (r25).
 
 | target | limit | release 1.2, 122.88 MHz (r24, r25) | release 1.1, 115 MHz (r22, r24) |
 |---|---|---|---|
