@@ -215,3 +215,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 730,136
+   * - r26
+     - synthesis of the three releases and the sign-off's lock and size checks under the planned size of 31,000 cells (bar 46,500): PASS for ``telluride_jd``, ``telluride_jd_mmse`` and ``telluride_jd_122m88``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 41,579, 42,270 and 42,536 cells synthesized (39,671, 40,250 and 40,638 counted)

@@ -26,7 +26,7 @@ All figures are from the release run r17 unless the run column says otherwise; r
 | DC electromigration | within the technology LEF | worst 0.111 of the limit | r17 |
 | coverage, lines and branches | at least 90% | 99.3%, 96.1% | r17 |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 (seed 2: 28 of 30, 17 of 20, r13) | r17 |
-| cells | planned 31,000 | 41,579 synthesized, 48,779 placed | r17 |
+| cells | planned 31,000; at most 46,500 synthesized, buffers and ties aside | 39,671 counted (41,579 synthesized), 48,779 placed | r17, r26 (size check) |
 | utilization at the floorplan | 53% | 53.2%, 55.2% after routing | r17 |
 | DRC, LVS, router markers | none | 0, clean, 0 | r17 |
 
@@ -86,7 +86,7 @@ Sign-off: from a clean checkout of a10c309, `make signoff` gave SIGNOFF PASS for
 | DC electromigration | within the technology LEF | worst 0.109 of the limit | worst 0.118 |
 | mean clock arrival slow / fast, clock skew, worst clock slew | | 1.749 / 0.742 ns, 0.238 ns, 54 ps | 1.667 / 0.745 ns, 0.281 ns, 81 ps |
 | scan chains | within one flop of each other | 606 and 607 flops | 604 and 605 flops |
-| cells synthesised, placed; utilization | | 42,536, 49,716; 55.9% | 42,270, 49,399; 55.4% |
+| cells synthesised (counted by the size check), placed; utilization | at most 46,500 counted | 42,536 (40,638), 49,716; 55.9% | 42,270 (40,250), 49,399; 55.4% |
 | coverage, mutants | 90%; 85% and 70% | 99.3% and 96.1%; 29 of 30 and 15 of 20 | the same |
 | DRC, LVS | none | 0, clean | 0, clean |
 | power-up probes, RTL and netlist | every start passes | 150 of 150, 11 of 11 | 150 of 150, 11 of 11 |
@@ -160,7 +160,7 @@ The integration notes (`doc/integration.rst`) give the pins, supply stripes, kee
 
 ## Known weaknesses
 
-- The block has 41,579 cells after synthesis, 34% over the plan's 31,000, mostly in the binary16 datapath of the factor unit (r16, r17). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept (r01). Five and six lanes are not implemented.
+- The block has 41,579 cells after synthesis, 34% over the plan's 31,000 and within the size check's 46,500 (39,671 counted, buffers and ties aside, r26), mostly in the binary16 datapath of the factor unit (r16, r17). Three lanes would come nearer in cells but take 50,691 cycles a slot, over the locked limit of 40,000, so four are kept (r01). Five and six lanes are not implemented.
 - Mutants: the default draw leaves 2 of 30 and 5 of 20 alive, and a second draw (seed 2) 2 of 30 and 3 of 20 (r13, r16, r17). `make mutant-proofs` compares each survivor with the RTL. Since r18 the block-level setup proves an unchanged copy of the RTL (`make mutant-proof-control`, 3 s) and finds a shifted sample address, but none of the eight survivors that need the block was decided within 600 s, and no difference was seen in any of them. They rest on arguments from reading the RTL (`runs/r13_survivors.rst`). The sign-off keeps a mutant with a reason only for a whole module, so the proved ones still count as survivors.
 
 | mutant (draw) | change | proof | run |
