@@ -132,7 +132,7 @@ Reset
 - The clock must run while ``rst_n`` is low, and ``rst_n`` must stay low for the two clock periods that the interface specification asks as a minimum.
 - ``test_mode`` bypasses the synchroniser. Every flop then takes ``rst_n`` straight at its asynchronous clear, so in test mode the reset acts at once and is the tester's to drive. Its paths from the pin are bounded to one shift period (40 ns).
 - ``test_mode`` must be held low in functional operation. It should change only while ``rst_n`` has been low for at least three clock edges, when both inputs of the bypass are low, to avoid a pulse on the internal reset.
-- The block can be reset alone while its neighbours run. The front end and the channel estimator must then number the slots alike (interface specification, section Pairing and hand-over), so that the reset costs one slot and not the pairing.
+- The block can be reset alone while its neighbours run. The front end and the channel estimator must then number the slots alike (interface specification, section Pairing and hand-over), so that the reset costs only the slots that it drops (interface specification, section Reset) and not the pairing.
 - Every soft-decision beat carries its slot's number in TUSER bits 11..8. The decoder must place slots by that number rather than by their order, since a discarded or disabled slot leaves a gap in the numbers.
 
 Power grid

@@ -149,14 +149,14 @@ For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream 
 
 The slot number in TUSER bits 11..8 is the number of the slot that the beat belongs to, that is bits 17..14 of the slot's configuration word 0, which equal bits 31..28 of its first sample beat because slots pair only on equal numbers. It is the same on every beat of both halves of the slot, the beats of a user whose pivot failed included.
 
-A discarded or a disabled slot gives no output beat. The decoder detects it as a gap in the slot numbers of consecutive output slots: when an output slot's number is n and the output slot before it had number p, then (n - p - 1) modulo 16 slots between them were discarded or disabled. The count is exact while fewer than 16 slots in a row are lost.
+A discarded or a disabled slot gives no output beat. The decoder detects it as a gap in the slot numbers of consecutive output slots: when an output slot's number is n and the output slot before it had number p, then (n - p - 1) modulo 16 slots between them were discarded or disabled. The count is exact while fewer than 16 slots in a row are lost and, for discarded slots, while the loss lies within the pairing rule's window (see Pairing and hand-over).
 
 Pairing and hand-over
 =====================
 
 Each ingress collects one slot at a time, and either may complete first. The front end and the channel estimator number each slot modulo 16, in the first sample beat and in configuration word 0. A complete sample slot and a complete response slot are paired when their numbers are equal. Processing starts when both are complete, their numbers are equal and the output unit has read the previous slot's last result from the work memory, and the slot's beats follow the previous slot's beats on the output.
 
-The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, so it shows on the output as a gap in the slot numbers (see Soft-decision stream). Its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
+The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. The rule discards the older slot only while the sample stream has lost at most 7 slots in a row and the response stream at most 8. After a longer loss the newer slots are discarded, and a slot can be paired with the slot 16 later on the other stream, whose soft decisions are then wrong with no gap in the numbers. A discarded slot is not processed and gives no output beat, so it shows on the output as a gap in the slot numbers (see Soft-decision stream). Its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ The numbers are compared when processing could otherwise start, that is once bot
      - rule
    * - sample buffers
      - sample ingress, then the slot's processing
-     - the sample port accepts beats from reset, or from the end of the previous slot's copy phase, until its slot is complete. TREADY is low at least in the second cycle after the slot's last beat, and then until the copy phase of that slot ends, or until the slot is released unprocessed
+     - the sample port accepts beats from reset, or from the end of the previous slot's copy phase, until its slot is complete. TREADY is low at least in the second cycle after the slot's last beat, and then until the copy phase of that slot ends, or until the slot is released unprocessed. With the output never held, the sample port reopens at most about 31,300 cycles after an eight-user slot starts (45,400 with three lanes, LANES = 3), counted from the later of its last sample beat and last response beat once the output unit has read the previous slot's last result; fewer users take less, and the front end must buffer the samples that arrive in that time (run r27)
    * - response banks
      - response ingress, then the slot's processing
      - the response port accepts beats from reset, or from the end of the previous slot's second matched filter, until its slot is complete. TREADY is low at least in the second cycle after the slot's last beat, and then until the second matched filter of that slot ends, or until the slot is released unprocessed
@@ -179,7 +179,7 @@ The numbers are compared when processing could otherwise start, that is once bot
 
 Because TREADY comes from a register, it is still high in the cycle after a slot's last beat. A beat transferred in that cycle is held in the port's skid buffer and is taken as the next beat of the stream, under the rules below, once the port reopens.
 
-A disabled slot is taken when processing could start, like any other, and then releases the sample buffers and the response banks. A discarded slot releases only its own port's memories. The ports so released raise TREADY within 16 cycles of the pairing or the mismatch.
+A disabled slot is taken when processing could start, like any other, and then releases the sample buffers and the response banks. A discarded slot releases only its own port's memories. The ports so released raise TREADY within 16 cycles of the later of the two slots' last beats, or of the previous slot's last soft-decision beat if that is later.
 
 Malformed streams
 =================
@@ -243,7 +243,7 @@ A reset clears every unit: the slot in progress, any complete slot waiting, the 
      - 4
      - every TREADY rises at this edge, so the first beat can be transferred at edge 5. Both input ports then accept the first beat of a new slot
 
-Every TREADY is low from edge 3 of the fall to edge 4 of the rise, so no port accepts a transfer while the logic behind it is in reset. ``rst_n`` must be held low for at least two periods of ``clk``, since a shorter pulse may be missed. At power-up the clock must run while ``rst_n`` is low, and the port outputs are defined from edge 3.
+Every TREADY is low from edge 3 of the fall to edge 4 of the rise, so no port accepts a transfer while the logic behind it is in reset. ``rst_n`` must be held low for at least two periods of ``clk``, since a shorter pulse may be missed. A high time of ``rst_n`` between two resets that only one rising edge of ``clk`` samples leaves every TREADY low. At power-up the clock must run while ``rst_n`` is low, and the port outputs are defined from edge 3.
 
 The slot in progress on each input is lost with the reset, and the beats of it that follow are discarded, since they carry no TUSER mark. When only one stream loses its slot, the slot numbers restore the pairing (see Pairing and hand-over).
 

@@ -223,3 +223,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - 41,579, 42,270 and 42,536 cells synthesized (39,671, 40,250 and 40,638 counted)
+   * - r27
+     - RTL testbench workload run with a probe of the sample port: closed 31,305 cycles after a slot's last beats with four lanes, 45,367 with three
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
