@@ -231,3 +231,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - -
      - -
      - -
+   * - r28
+     - make signoff of the three releases from a clean checkout of 66817bd, planned size 31,000 cells: exit 0 in 2 h 8 min, SIGNOFF PASS 29, 30 and 30; layouts and figures as r25
+     - +0.344
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 730,136

@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 r26: the lock and size checks under the planned size of 31,000 cells
-==================================================================
+====================================================================
 
 The limits files of the block and of the grade (``signoff/telluride_jd.limits.toml``, ``signoff/telluride_jd_122m88.limits.toml``) were copied from the locked limits unchanged. They set ``cells = 31000``, the planned size of the requirements, and the sign-off's size check fails a synthesized netlist with more than 1.5 times that, 46,500 cells. Before, both files set ``cells = 62000``, so the bar stood at 93,000 cells, three times the plan. Nothing else in them changed. The ECO's configuration (``telluride_jd_mmse``) includes the block's limits file.
 

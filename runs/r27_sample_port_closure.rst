@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 r27: how long the sample port stays closed in a slot
-=====================================================
+====================================================
 
 The interface specification gives the rule for the sample port (Pairing and hand-over, the resource table: closed from the second cycle after a slot's last beat until that slot's copy phase ends) and the phases of the Schedule, some as "about", but gave no figure for the time the front end must bridge. This run measured it.
 

@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout of release 1.1 with the cells of its ECO circled (run r19)](runs/r19_eco_marked.png)
 
-**Status: release 1.2, the 122.88 MHz grade of release 1.1, is signed off and made from commit a10c309; release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz.** The run records give each sign-off: r17 for 1.0, r22 for 1.1, and r25 for the three releases from one clean checkout (`runs/`). `signoff/pending` is empty.
+**Status: release 1.2, the 122.88 MHz grade of release 1.1, is signed off and made from commit a10c309; release 1.1 is signed off and made from commit 8c5af71, and release 1.0 from commit 1cd0370, both at 115 MHz.** The run records give each sign-off: r17 for 1.0, r22 for 1.1, and r25 for the three releases from one clean checkout (`runs/`). Under the current limits, which set the planned size at 31,000 cells and so the size check's bar at 46,500, `make signoff` gave SIGNOFF PASS for all three again from a clean checkout of 66817bd, with the same layouts and figures (r28). `signoff/pending` is empty.
 
 The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. All three releases share it, with the same pins, keep-out and supply stripes.
 
