@@ -322,13 +322,14 @@ early: $(FLOW)/6_place.def
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OPTIONS ?=
 
-# Release 1.0, the 1.1 ECO and the 1.2 grade are signed off side by side once the 1.0 and 1.1 layouts are built.
-# The grade lays itself out at the head of its own chain. Release 1.0 runs its sign-off first and the others their
-# own checks first, and a lock keeps the sign-off runs apart, because each writes runs/signoff.csv with --record.
+# Releases 1.1.1 and 1.2.1 are signed off side by side once every layout that their ECOs start from is built
+# and the copies are ready. Each runs its own checks first, and a lock keeps the sign-off runs apart, because
+# each writes runs/signoff.csv with --record. The chains of releases 1.0, 1.1 and 1.2 stay below as they were.
 SIGNOFF_LOCK := flock build/signoff.lock
 
-signoff: layout mmse-layout mmse-synth mmse-views
-	$(MAKE) -j 3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+signoff: layout mmse-layout mmse-synth mmse-views grade-layout paired-mmse-layout paired-grade-layout \
+		paired-mmse-synth paired-grade-synth paired-mmse-views
+	$(MAKE) -j 2 signoff-release-1.1.1 signoff-release-1.2.1
 
 .PHONY: signoff-release-1.0 signoff-release-1.1
 signoff-release-1.1: mmse-layout mmse-synth
@@ -380,6 +381,7 @@ ci:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) mmse-ci
 	$(MAKE) grade-ci
+	$(MAKE) paired-ci
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -390,3 +392,6 @@ include mk/mmse.mk
 
 # RELEASE 1.2
 include mk/grade.mk
+
+# RELEASES 1.1.1 AND 1.2.1
+include mk/pairing.mk
