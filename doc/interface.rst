@@ -149,14 +149,14 @@ For each half h of a slot, in order, and for each rank k = 0 .. K-1, the stream 
 
 The slot number in TUSER bits 11..8 is the number of the slot that the beat belongs to, that is bits 17..14 of the slot's configuration word 0, which equal bits 31..28 of its first sample beat because slots pair only on equal numbers. It is the same on every beat of both halves of the slot, the beats of a user whose pivot failed included.
 
-A discarded or a disabled slot gives no output beat. The decoder detects it as a gap in the slot numbers of consecutive output slots: when an output slot's number is n and the output slot before it had number p, then (n - p - 1) modulo 16 slots between them were discarded or disabled. The count is exact while fewer than 16 slots in a row are lost and, for discarded slots, while the loss lies within the pairing rule's window (see Pairing and hand-over).
+A discarded or a disabled slot gives no output beat. The decoder detects it as a gap in the slot numbers of consecutive output slots: when an output slot's number is n and the output slot before it had number p, then (n - p - 1) modulo 16 slots between them were discarded or disabled. The count is exact while fewer than 16 slots in a row are lost.
 
 Pairing and hand-over
 =====================
 
 Each ingress collects one slot at a time, and either may complete first. The front end and the channel estimator number each slot modulo 16, in the first sample beat and in configuration word 0. A complete sample slot and a complete response slot are paired when their numbers are equal. Processing starts when both are complete, their numbers are equal and the output unit has read the previous slot's last result from the work memory, and the slot's beats follow the previous slot's beats on the output.
 
-The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. The rule discards the older slot only while the sample stream has lost at most 7 slots in a row and the response stream at most 8. After a longer loss the newer slots are discarded, and a slot can be paired with the slot 16 later on the other stream, whose soft decisions are then wrong with no gap in the numbers. A discarded slot is not processed and gives no output beat, so it shows on the output as a gap in the slot numbers (see Soft-decision stream). Its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
+The numbers are compared when processing could otherwise start, that is once both slots are complete and the output unit has read the previous slot's last result. When they differ, the older of the two is discarded. The older is the slot whose number is fewer steps ahead of the last paired slot's number (1 to 16 steps, an equal number counting as 16), which holds while fewer than 16 slots in a row are lost. A disabled slot counts as paired. Until the first pairing after reset, the response slot is discarded when the sample slot's number is 1 to 7 ahead of it (modulo 16), and the sample slot otherwise. A discarded slot is not processed and gives no output beat, so it shows on the output as a gap in the slot numbers (see Soft-decision stream). Its port reopens as after a disabled slot, while the other slot waits for its partner. This lets the block find the pairing again when one stream loses a slot, for example after a reset of the detector alone in mid-slot, when the rest of the interrupted sample slot is discarded but its response packet still arrives whole.
 
 .. list-table::
    :header-rows: 1

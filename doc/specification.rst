@@ -436,10 +436,17 @@ The tightest stage at the new period is the SRAM read. The macro's access time a
 
 The grade's pins are placed from a table written from the routed 1.1 layout, so their shapes, layers and order are those of 1.1 whatever netlist the grade's synthesis gives. The grid script is that of 1.x, whose TopMetal1 stripes take their pitch and offset from the core, so the supply pins are the same too.
 
+Releases 1.1.1 and 1.2.1
+========================
+
+Releases 1.1.1 and 1.2.1 mend the slot pairing of releases 1.1 and 1.2, and differ from them in nothing else. The sequencer keeps the number of the last paired slot in a 4-bit register, with a flag that reset clears and that the first pairing sets. On a mismatch it discards the slot whose number is fewer steps ahead of that number, and before the first pairing it keeps the rule of the two numbers alone (interface specification, Pairing and hand-over).
+
+The change is made as an ECO on the routed databases of releases 1.1 and 1.2, which adds five registers and the compare and moves or resizes no cell. The schedule, ``slot_cycles``, the ports and the abstract are those of the base releases.
+
 Verification
 ============
 
-The testbench checks every port against the interface specification and every soft decision against the reference model, in thirteen runs. The ``loading`` run, added with release 1.1, ends with the hand-over sequence of the ``handover`` run under three different loadings, so the sign-off's bench, which takes at most twelve runs, runs it in place of ``handover``. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
+The testbench checks every port against the interface specification and every soft decision against the reference model, in fourteen runs. The sign-off's bench takes at most twelve runs, so two runs carry the sequence of another. The ``loading`` run, added with release 1.1, ends with the hand-over sequence of the ``handover`` run under three different loadings, and the ``pairing`` run, added with releases 1.1.1 and 1.2.1, resets the block after its losses of 3 to 15 slots on either stream and ends with the whole sequence of the ``malformed`` run. The sign-off runs them in place of ``handover`` and ``malformed``. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
 
 .. list-table::
    :header-rows: 1
