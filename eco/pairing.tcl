@@ -247,8 +247,8 @@ check_placement -verbose
 
 # CLOCK AND RESET OF THE ADDED FLOPS
 # Each added flop takes the leaf of the slot clock gate's tree nearest to it that has fewer than eight loads and
-# lies within 150 um, and the reset net of the nearest sequencer register, so that no leaf or reset net of the
-# release gains many loads and no leaf wire grows long.
+# lies within 150 um, and the reset net of the nearest sequencer register with a reset, so that no leaf or reset
+# net of the release gains many loads and no leaf wire grows long.
 proc clock_leaves {net} {
     while {1} {
         set driver "NULL"
@@ -285,10 +285,17 @@ proc net_loads {net} {
 proc net_driver_centre {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] } }
 }
+# The sequencer's registers without a reset have their clear tied high, so they are left out.
 set sequencer_flops {}
 dict for {name inst} $registers {
-    if {[string match u_sequencer.* $name] && [$inst findITerm RESET_B] ne "NULL"} { lappend sequencer_flops $inst }
+    if {![string match u_sequencer.* $name]} continue
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+    set driver [lindex [lmap iterm [[$reset getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+    lappend sequencer_flops $inst
 }
+if {[llength $sequencer_flops] == 0} { error "eco: no sequencer register with a reset" }
 set clock_buffers {}
 set leaf_reach [expr {150 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 proc distance_to {net x y} {

@@ -215,8 +215,8 @@ $(foreach release,$(PAIRING_RELEASES),$(eval $(call pairing_release,$(release)))
 # The ECOs start from the routed 1.1 and 1.2 databases, which must come out as they were signed off, and each
 # mended layout must come out as it was signed off in run r30. The bad input is a copy with one line added.
 RELEASE_1_2_DEF_SHA256 := 1943349713d51ce527fd3489906f6a1c8b0f6db371cc2b36b6de5402576a7a33
-RELEASE_1_1_1_DEF_SHA256 := 2d0b16e49e8044f34a9c9757c9f5f6a13900b4d7fb9a3ad57ddb063d1eafbd57
-RELEASE_1_2_1_DEF_SHA256 := 4db37a3381339f4226d0cbfb602d55ac1a1cbd5b19212556a076f5e896830d0a
+RELEASE_1_1_1_DEF_SHA256 := d5ead27d5f4edbb8e6dec7c49b4bf3fa3a6f84a0fc8fc2f6096a47b147528d1b
+RELEASE_1_2_1_DEF_SHA256 := a97fa6997d146d1a502d0f9dd2d92f4921270d3122f3dc48e3d56c166f02694e
 RELEASE_DEF_1.2 := $(GRADE_FLOW)/10_final.def
 RELEASE_DEF_1.1.1 := $(PAIRING)/mmse/10_final.def
 RELEASE_DEF_1.2.1 := $(PAIRING)/grade/10_final.def
