@@ -115,6 +115,7 @@ foreach line $lines {
         puts "reference: [get_full_name $pin] shares a clock gate with port registers and is passed over"
         set pin [apart_reference $clock]
     }
+    puts "FIGURE reference_shares_port_gate_$variable [shares_port_gate $pin]"
     set comment {}
     foreach corner {slow fast} {
         set mean [mean_clock_arrival $clock $corner]

@@ -233,7 +233,7 @@ check-sdc: $(STANDALONE_SDCS) $(FINAL_ODB) $(FINAL_CORNER_SPEFS) scripts/checks/
 
 # Two bad copies of the functional constraints: one that still sources the sign-off command's procedures, and
 # one whose budgets count from the clock's source instead of the reference register.
-check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_reference.sed
+check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_reference.sed tests/cases/sdc_reference_shared.sed
 	rm -rf $(SDC_CHECK)/fault && mkdir -p $(SDC_CHECK)/fault
 	sed -f tests/cases/sdc_sourced.sed $(VIEWS)/$(TOP)_func.sdc > $(SDC_CHECK)/fault/sourced.sdc
 	$(call expect_failure,python3 scripts/checks/standalone_sdc.py --sdc $(SDC_CHECK)/fault/sourced.sdc $(SDC_REFERENCES) \
@@ -248,7 +248,13 @@ check-sdc-fault: check-sdc tests/cases/sdc_sourced.sed tests/cases/sdc_source_re
 		$(foreach corner,$(CORNERS),--slack $(SDC_CHECK)/func_$(corner)_source.log \
 		$(SDC_CHECK)/fault/func_$(corner)_alone.log) > $(SDC_CHECK)/fault/source_reference.log,the constraint check)
 	grep '^FAIL  func_slow: worst slack within the reference.s offset .*hold_ns' $(SDC_CHECK)/fault/source_reference.log
-	@echo "constraint faults: both bad copies failed as expected"
+	sed -f tests/cases/sdc_reference_shared.sed $(FLOW)/logs/standalone_func.log > $(SDC_CHECK)/fault/reference_shared.log
+	$(call expect_failure,python3 scripts/checks/standalone_sdc.py $(addprefix --sdc ,$(STANDALONE_SDCS)) \
+		--reference func $(SDC_CHECK)/fault/reference_shared.log --reference shift $(FLOW)/logs/standalone_shift.log \
+		$(SDC_PAIRS) > $(SDC_CHECK)/fault/reference_shared.log.check,the constraint check)
+	grep '^FAIL  func: the stand-alone reference shares no clock gate with a port register' \
+		$(SDC_CHECK)/fault/reference_shared.log.check
+	@echo "constraint faults: all three bad inputs failed as expected"
 
 # SLOT NUMBER
 # The RTL with the soft-decision slot number taken from the received configuration, which already holds the

@@ -14,6 +14,13 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The source budgets count from the register that the sign-off's procedure finds nearest the mean arrival at this
+# corner, which can sit behind the clock gate of port registers, and the removal of common-path pessimism then
+# credits the port paths with their shared clock path. Both sets of constraints are timed without that removal, so
+# that the budgets and the reference arrivals are compared alone. The stand-alone reference is held apart from
+# the port registers' clock gates by its own check.
+set sta_crpr_enabled 0
+
 # WORST SLACK
 # The port paths are reported apart, since the budgets decide them and a wrong reference can hide behind a
 # worse path inside the block.

@@ -152,6 +152,14 @@ def reference_offsets(path):
     return offsets
 
 
+def apart_from_port_gates(report, mode, path):
+    shares = [line.split()[2] for line in open(path) if line.startswith("FIGURE reference_shares_port_gate_")]
+    if not shares:
+        raise Failure(f"{path}: no line on whether the reference shares a clock gate with port registers")
+    report.check(all(value == "0" for value in shares),
+                 f"{mode}: the stand-alone reference shares no clock gate with a port register")
+
+
 def same_slack(report, source_log, alone_log, offsets):
     name = re.sub(r"_source$", "", Path(source_log).stem)
     mode, corner = name.rsplit("_", 1)
@@ -184,6 +192,8 @@ def main():
         if not arguments.sdc or not arguments.slack or not arguments.reference:
             raise Failure("nothing to check: give --sdc, --slack and --reference")
         offsets = {mode: reference_offsets(log) for mode, log in arguments.reference}
+        for mode, log in arguments.reference:
+            apart_from_port_gates(report, mode, log)
         for path in arguments.sdc:
             commands_only(report, path)
         for source_log, alone_log in arguments.slack:
