@@ -91,22 +91,10 @@ index 11a2b09..de83a1b 100644
    // SLOT PHASES
    logic post_finished;
 diff --git a/tb/telluride_jd_tb.sv b/tb/telluride_jd_tb.sv
-index ce9fef4..8d2f55b 100644
+index ce9fef4..486e693 100644
 --- a/tb/telluride_jd_tb.sv
 +++ b/tb/telluride_jd_tb.sv
-@@ -112,6 +112,11 @@ module telluride_jd_tb;
-   longint unsigned data_state = 64'h1;
-   longint unsigned pace_state = 64'h2;
- 
-+  function automatic void seed_sources();
-+    data_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
-+    pace_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 17);
-+  endfunction
-+
-   function automatic int unsigned next_random(ref longint unsigned state);
-     state ^= state >> 12;
-     state ^= state << 25;
-@@ -291,6 +296,8 @@ module telluride_jd_tb;
+@@ -291,6 +291,8 @@ module telluride_jd_tb;
    int response_reopen_by = 0;
    logic [7:0] erased_by_number [int];   // failed-pivot users, by slot number
    logic [7:0] visible_by_number [int];
@@ -115,7 +103,7 @@ index ce9fef4..8d2f55b 100644
  
    // A word 0 with bit 31 set or a loading exponent above the limit drops its slot.
    function automatic bit malformed_word(logic [31:0] word);
-@@ -321,7 +328,7 @@ module telluride_jd_tb;
+@@ -321,7 +323,7 @@ module telluride_jd_tb;
        number = int'(response_slots[0].config_word[0][17:14]);
  
        // slot numbers that differ: the older slot is discarded
@@ -124,7 +112,7 @@ index ce9fef4..8d2f55b 100644
          PAIR_DROP_RESPONSES: begin
            void'(response_slots.pop_front());
            void'(response_cycles.pop_front());
-@@ -350,6 +357,8 @@ module telluride_jd_tb;
+@@ -350,6 +352,8 @@ module telluride_jd_tb;
        slot.sample_q = samples.sample_q;
        slot.sample_number = samples.sample_number;
        pair_count++;
@@ -133,7 +121,7 @@ index ce9fef4..8d2f55b 100644
        idle = expected.size() == 0;
  
        model_beats.delete();
-@@ -623,6 +632,7 @@ module telluride_jd_tb;
+@@ -623,6 +627,7 @@ module telluride_jd_tb;
      expected.delete();
      good_sample_slots = 0;
      good_response_slots = 0;
@@ -141,7 +129,7 @@ index ce9fef4..8d2f55b 100644
      soft_held = 1'b0;
      sample_port = PORT_RESET;
      response_port = PORT_RESET;
-@@ -1359,6 +1369,12 @@ module telluride_jd_tb;
+@@ -1359,6 +1364,12 @@ module telluride_jd_tb;
        fail($sformatf("%0d slots were paired, %0d planned", pair_count, planned_pairs));
      if (sample_index >= 0 || response_index >= 0)
        fail("an ingress is inside a slot at the end of the run");
@@ -154,7 +142,7 @@ index ce9fef4..8d2f55b 100644
      $display("[%0d] test %s: %0d slots paired (%0d disabled), %0d output beats checked, %0d sample and %0d response slots dropped, %0d and %0d discarded",
               cycle, test_name, pair_count, disabled_pairs, soft_beats, dropped_sample_slots, dropped_response_slots,
               discarded_sample_slots, discarded_response_slots);
-@@ -1681,7 +1697,7 @@ module telluride_jd_tb;
+@@ -1681,7 +1692,7 @@ module telluride_jd_tb;
    endtask
  
    // Each malformed case of the interface specification, followed by a good slot.
@@ -163,7 +151,7 @@ index ce9fef4..8d2f55b 100644
      input_beat_t beats [$];
      jd_slot good;
      jd_slot bad;
-@@ -1690,7 +1706,6 @@ module telluride_jd_tb;
+@@ -1690,7 +1701,6 @@ module telluride_jd_tb;
      int beats_before;
      int dropped_before;
      int numbers [$];
@@ -171,7 +159,7 @@ index ce9fef4..8d2f55b 100644
      soft_ready_percent = 90;
  
      // TUSER low on the first beat after reset
-@@ -1810,7 +1825,9 @@ module telluride_jd_tb;
+@@ -1810,7 +1820,9 @@ module telluride_jd_tb;
                       44 * count_users(good.config_word[0][7:0])));
  
      // Slot numbers 7 apart: the waiting response slot is the older and is
@@ -182,7 +170,7 @@ index ce9fef4..8d2f55b 100644
      bad = random_slot(random_mask(1), 1'b1);
      set_numbers(bad, 3, 3);
      good = random_slot(random_mask(1), 1'b1);
-@@ -1822,9 +1839,9 @@ module telluride_jd_tb;
+@@ -1822,9 +1834,9 @@ module telluride_jd_tb;
      wait_done();
  
      good = random_slot(random_mask(1), 1'b1);
@@ -194,7 +182,7 @@ index ce9fef4..8d2f55b 100644
      offer_responses(good);
      wait_response_slots(good_response_slots + 1);
      offer_samples(bad);
-@@ -1891,6 +1908,11 @@ module telluride_jd_tb;
+@@ -1891,6 +1903,11 @@ module telluride_jd_tb;
      check_output_numbers("dropped loadings", numbers);
    endtask
  
@@ -206,7 +194,7 @@ index ce9fef4..8d2f55b 100644
    // An all-zero user, two equal users, and a user 42 dB below another.
    task automatic test_pivot();
      jd_slot slot;
-@@ -2150,12 +2172,128 @@ module telluride_jd_tb;
+@@ -2150,6 +2167,122 @@ module telluride_jd_tb;
      wait_done();
    endtask
  
@@ -215,7 +203,8 @@ index ce9fef4..8d2f55b 100644
 +  // must be discarded one after the other while the next slot of the stream
 +  // that lost them waits. The two slots after each loss pair with their own
 +  // samples and responses, and the gap in the output slot numbers counts the
-+  // loss. The run then resets the block and ends with the malformed cases.
++  // loss. The run starts with the malformed cases, from power-up as in a run of
++  // their own, and resets the block before the losses.
 +  task automatic test_pairing();
 +    jd_slot slot;
 +    jd_slot next;
@@ -228,14 +217,38 @@ index ce9fef4..8d2f55b 100644
 +    int planned_beats;
 +    int sample_discards;
 +    int response_discards;
-+    int loss_pairs;
-+    int loss_planned;
-+    int loss_disabled;
-+    int loss_dropped [2];
-+    int loss_discarded [2];
++    int malformed_pairs;
++    int malformed_planned;
++    int malformed_disabled;
++    int malformed_dropped [2];
++    int malformed_discarded [2];
 +    string stream;
 +    string name;
-+    watchdog_cycles = 1400000;
++    watchdog_cycles = 450000;
++
++    run_malformed();
++
++    // The losses check absolute counts of pairs and the last output numbers,
++    // so they start from reset with the counts cleared. The counts of the
++    // malformed cases are added back after them, so that the final check
++    // covers the whole run.
++    assert_reset(8);
++    watchdog_cycles = cycle + 1400000;
++    malformed_pairs = pair_count;
++    malformed_planned = planned_pairs;
++    malformed_disabled = disabled_pairs;
++    malformed_dropped = '{dropped_sample_slots, dropped_response_slots};
++    malformed_discarded = '{discarded_sample_slots, discarded_response_slots};
++    pair_count = 0;
++    planned_pairs = 0;
++    disabled_pairs = 0;
++    dropped_sample_slots = 0;
++    dropped_response_slots = 0;
++    discarded_sample_slots = 0;
++    discarded_response_slots = 0;
++    records.delete();
++    output_numbers.delete();
++    next_number = 0;
 +
 +    lengths = '{3, 5};
 +    samples_lost = '{1'b1, 1'b0};
@@ -292,52 +305,19 @@ index ce9fef4..8d2f55b 100644
 +      last = int'(after.sample_number);
 +    end
 +
-+    // The malformed cases check absolute counts and slot numbers, so they
-+    // start as in a run of their own: from reset, with the numbering, the
-+    // random sources and the counts at their initial values. The counts of
-+    // the losses are added back after them, so that the final check covers
-+    // the whole run.
-+    assert_reset(8);
-+    watchdog_cycles = cycle + 450000;
-+    loss_pairs = pair_count;
-+    loss_planned = planned_pairs;
-+    loss_disabled = disabled_pairs;
-+    loss_dropped = '{dropped_sample_slots, dropped_response_slots};
-+    loss_discarded = '{discarded_sample_slots, discarded_response_slots};
-+    pair_count = 0;
-+    planned_pairs = 0;
-+    disabled_pairs = 0;
-+    dropped_sample_slots = 0;
-+    dropped_response_slots = 0;
-+    discarded_sample_slots = 0;
-+    discarded_response_slots = 0;
-+    records.delete();
-+    output_numbers.delete();
-+    next_number = 0;
-+    seed_sources();
-+
-+    run_malformed();
-+
-+    pair_count += loss_pairs;
-+    planned_pairs += loss_planned;
-+    disabled_pairs += loss_disabled;
-+    dropped_sample_slots += loss_dropped[0];
-+    dropped_response_slots += loss_dropped[1];
-+    discarded_sample_slots += loss_discarded[0];
-+    discarded_response_slots += loss_discarded[1];
++    pair_count += malformed_pairs;
++    planned_pairs += malformed_planned;
++    disabled_pairs += malformed_disabled;
++    dropped_sample_slots += malformed_dropped[0];
++    dropped_response_slots += malformed_dropped[1];
++    discarded_sample_slots += malformed_discarded[0];
++    discarded_response_slots += malformed_discarded[1];
 +  endtask
 +
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
--    data_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
--    pace_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 17);
-+    seed_sources();
-     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
- 
-     wait_cycles(8);
-@@ -2172,6 +2310,7 @@ module telluride_jd_tb;
+@@ -2172,6 +2305,7 @@ module telluride_jd_tb;
        "edge": test_edge();
        "range": test_range();
        "loading": test_loading();
