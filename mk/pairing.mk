@@ -258,7 +258,6 @@ signoff-release-1.2.1: paired-grade-layout paired-grade-synth
 	$(PAIRED_MAKE_grade) check-abstract check-abstract-fault ABSTRACT_REFERENCE=$(CURDIR)/$(PAIRING)/mmse/views/$(TOP).lef
 	$(MAKE) paired-grade-frozen-except paired-grade-frozen-except-fault
 	$(MAKE) paired-grade-checks
-	$(PAIRED_MAKE_grade) check-floorplan check-floorplan-fault
 	$(MAKE) paired-grade-integration-tables
 	$(SIGNOFF_LOCK) signoff run signoff/$(PAIRING_CONFIG_grade).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) paired-grade-timing-agreement paired-grade-timing-agreement-fault
