@@ -239,3 +239,11 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 0
      - 730,136
+   * - r29
+     - pairing ECO on the 1.1 and 1.2 layouts (releases 1.1.1 and 1.2.1), whole sign-off of both in the working checkout without ``--record``: 30 passed each, ``record`` open; own checks of both after the constraint check's mend
+     - +0.429 (1.1.1), +0.344 (1.2.1)
+     - 0
+     - +0.108, +0.101 (fast)
+     - 0
+     - 0
+     - 716,895 and 731,089
