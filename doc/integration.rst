@@ -4,9 +4,41 @@ Integration notes
 
 Telluride-JD is delivered as one hard block, ``telluride_jd``, with one clock, one reset and three AXI4-Stream ports. These notes give what the chip needs around it. The ports, beat formats and stream rules are in the interface specification, and the floorplan and clocking in the specification.
 
-These notes describe release 1.1, which adds the diagonal loading to release 1.0 as an ECO on the 1.0 layout. The section Changes from release 1.0 lists what that means for the chip.
+These notes describe release 1.1.1 and its 122.88 MHz grade, release 1.2.1. Release 1.1.1 mends the slot pairing of release 1.1 as an ECO on the 1.1 layout, and release 1.1 added the diagonal loading to release 1.0 as an ECO on the 1.0 layout. The sections Changes from release 1.1 and Changes from release 1.0 list what that means for the chip.
 
-Every table below that holds a figure of the layout is written from the routed database by ``make mmse-integration-tables`` (``make integration-tables`` and ``make power-report`` for release 1.0, into ``doc/generated/``) and included here. Each names its run and the first 12 digits of the SHA-256 of the DEF or netlist it was read from, so a table that does not belong to the delivered layout can be seen at once.
+Every table below that holds a figure of the layout is written from the routed database by ``make paired-mmse-integration-tables`` (``make paired-grade-integration-tables`` for release 1.2.1) and included here. Each names its run and the first 12 digits of the SHA-256 of the DEF or netlist it was read from, so a table that does not belong to the delivered layout can be seen at once.
+
+Changes from release 1.1
+========================
+
+The ECO added 69 cells to the routed 1.1 layout, and moved, resized or removed none (runs r29 and r30). For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1.1
+     - release 1.1
+   * - pins, pin order, outline, keep-out, supply stripes
+     - unchanged, and the same abstract
+     -
+   * - slot pairing
+     - on a mismatch the older slot is discarded after a loss of up to 15 slots in a row on either stream (interface specification, Pairing and hand-over)
+     - the newer slots were discarded after a loss of 8 to 15 sample slots or 9 to 15 response slots, and a slot could be paired with the slot 16 later on the other stream
+   * - scan chains
+     - three of 606 and five of 605 flops, 4,843 in all
+     - six of 605 and two of 604 flops, 4,838 in all
+   * - clock insertion delay, mean over the registers
+     - 1.669 ns slow, 0.745 ns fast
+     - 1.667 ns slow, 0.745 ns fast
+   * - power at full load, typical corner
+     - 27.14 mW
+     - 27.10 mW
+   * - hand-off views
+     - new GDS, LEF, Liberty, netlist, SPEF, SDC and power report, from ``make paired-mmse-handoff``
+     - ``make mmse-handoff``
+
+A front end and a channel estimator that number their slots as the interface specification asks need no change. Before the first pairing after a reset, the rule of release 1.1 still decides (see Known weaknesses).
 
 Changes from release 1.0
 ========================
@@ -43,14 +75,14 @@ The timing models change within a few picoseconds, and the stand-alone SDCs name
 Speed grade of 122.88 MHz
 =========================
 
-Release 1.2 is release 1.1 laid out afresh for a 122.88 MHz clock (8.138 ns), for a chip that clocks the detector from its baseband clock. Its function, ports and stream rules are those of release 1.1. For the chip it is a drop-in for the same slot:
+Release 1.2.1 is release 1.2 with the pairing ECO of release 1.1.1. Release 1.2 is release 1.1 laid out afresh for a 122.88 MHz clock (8.138 ns), for a chip that clocks the detector from its baseband clock. The function, ports and stream rules of release 1.2.1 are those of release 1.1.1, and its ECO added 72 cells to the routed 1.2 layout and moved, resized or removed none. For the chip it is a drop-in for the same slot:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.2 (122.88 MHz)
-     - release 1.1 (115 MHz)
+     - release 1.2.1 (122.88 MHz)
+     - release 1.1.1 (115 MHz)
    * - pins, pin order, outline, keep-out, supply stripes
      - the same shapes, layers and order, so the same abstract outline and supply pins (``make check-abstract`` compares the two abstracts)
      -
@@ -67,25 +99,25 @@ Release 1.2 is release 1.1 laid out afresh for a 122.88 MHz clock (8.138 ns), fo
      - its own (tables below)
      - as in the sections that follow
    * - hand-off views
-     - ``make grade-layout grade-handoff``, into ``build/grade/work/handoff/``
-     - ``make mmse-handoff``
+     - ``make paired-grade-layout paired-grade-handoff``, into ``build/pairing/grade/work/handoff/``
+     - ``make paired-mmse-handoff``
 
 The grade's clock arrivals, scan chains and power, read from its routed layout:
 
-.. include:: generated/grade/clock.rst
+.. include:: generated/paired_grade/clock.rst
 
-.. include:: generated/grade/scan.rst
+.. include:: generated/paired_grade/scan.rst
 
-.. include:: generated/grade/power.rst
+.. include:: generated/paired_grade/power.rst
 
-The grade's power is measured at 8.138 ns with the testbench's activity at that period. Its tables of pins, supply stripes and the keep-out are those of release 1.1 (``doc/generated/grade/`` holds them as read from its layout).
+The grade's power is measured at 8.138 ns with the testbench's activity at that period. Its tables of pins, supply stripes and the keep-out are those of release 1.1.1 (``doc/generated/paired_grade/`` holds them as read from its layout).
 
 Pins
 ====
 
 The sample stream enters on the west edge and the response and configuration stream on the south edge, between the two response banks. The soft decisions leave on the east edge below the keep-out. The clock, the reset, the test controls and the scan chains are on the north edge, just west of the keep-out and so next to the PLL.
 
-.. include:: generated/mmse/pins.rst
+.. include:: generated/paired_mmse/pins.rst
 
 Port budgets
 ============
@@ -116,7 +148,7 @@ Clock
 
 The block's clock tree starts at the ``clk`` pin. Its insertion delay is the arrival of the clock at the registers' clock pins, counted from the pin.
 
-.. include:: generated/mmse/clock.rst
+.. include:: generated/paired_mmse/clock.rst
 
 - The arrivals lie midway between the early and the late arrival of the 5% derates, with the parasitics extracted from the routed layout.
 - The port budgets count from the mean over the registers. The chip must therefore clock its own launch and capture registers of the three streams at the arrival of the ``clk`` pin plus that mean, at each corner.
@@ -140,35 +172,35 @@ Power grid
 
 The block's supply pins are TopMetal1 stripes across the core. The chip's grid must strap to every stripe of both nets from TopMetal2, which the block leaves free.
 
-.. include:: generated/mmse/supply.rst
+.. include:: generated/paired_mmse/supply.rst
 
-The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16 for release 1.0 and again 0.064% (0.768 mV) in runs r19, r20 and r22 for release 1.1. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
+The specification's limit on static IR drop is 3% per rail, and it is shared between the block and the chip, because their drops add. The block's own drop, from its TopMetal1 pins to the cells with the supply fed at every pin shape, was 0.064% (0.77 mV) in run r16 for release 1.0, again 0.064% (0.768 mV) in runs r19, r20 and r22 for release 1.1, and 0.064% (0.768 mV) in run r30 for release 1.1.1. That leaves 2.936% of the nominal 1.20 V (35.2 mV) to the chip, from its supply to the block's stripes, on each rail.
 
 Power
 =====
 
 Power is measured on the final netlist with its extracted parasitics, from the testbench's activity in each load's window (the windows are defined in the specification, section Power).
 
-.. include:: generated/mmse/power.rst
+.. include:: generated/paired_mmse/power.rst
 
 - The clock tree is the clock group of the timing tool's power report: the clock buffers, inverters and clock gates, with the switching power of the nets they drive. That includes the load of every register and SRAM clock pin. The registers' own clock power is counted in their standard cells, and the SRAMs' in the SRAMs.
 - Standard cells include the clock tree, and the total is the standard cells and the SRAMs.
 - Glitch power is not counted, because the simulation has no cell delays. No figure is given at the slow or fast corner.
-- ``make mmse-power-report`` writes the same figures into the hand-off of release 1.1 (``make power-report`` for 1.0), with the SHA-256 of the netlist and the SPEF that were measured.
+- ``make paired-mmse-power-report`` writes the same figures into the hand-off of release 1.1.1 (``make paired-grade-power-report`` for release 1.2.1), with the SHA-256 of the netlist and the SPEF that were measured.
 
 Keep-out
 ========
 
 The north-east corner is kept for the chip's PLL, which can use every metal layer there.
 
-.. include:: generated/mmse/keepout.rst
+.. include:: generated/paired_mmse/keepout.rst
 
 Test
 ====
 
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz.
 
-.. include:: generated/mmse/scan.rst
+.. include:: generated/paired_mmse/scan.rst
 
 - ``scan_en`` and ``test_mode`` are held high during shift. ``test_mode`` stays high through capture, so that the tester controls the asynchronous clears through ``rst_n``, and ``scan_en`` is low in capture. Both are held low in functional operation.
 - The reset paths of test mode, from the pin straight to every flop, are timed for one shift period (40 ns) only, so a capture at the functional clock must hold ``rst_n`` steady.
@@ -184,7 +216,7 @@ The seven SRAMs have no test access. Their wrappers tie every BIST input of the 
 Known weaknesses
 ================
 
-Each row is known and accepted in release 1.1, as it was in release 1.0. Release 1.0 is signed off in run r17, which rebuilt the layout of r16 bit for bit. Release 1.1 was laid out in run r19 and is signed off in run r22, which rebuilt that layout bit for bit.
+Each row is known and accepted in releases 1.1.1 and 1.2.1, as it was in releases 1.0 to 1.2. Releases 1.1.1 and 1.2.1 were laid out in run r29 and are signed off in run r30. The figures of the older rows are those of release 1.0, signed off in run r17, and release 1.1, signed off in run r22.
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +234,20 @@ Each row is known and accepted in release 1.1, as it was in release 1.0. Release
      - the SRAM column of the Power table is an estimate
      - r16, r17
    * - The cell count is over the plan, mostly in the binary16 datapath of the factor unit. The outline was fixed at RTL freeze and holds it.
-     - 41,579 cells synthesized against 31,000 planned
-     - r16, r17
+     - 42,539 cells synthesized for release 1.1.1 and 43,554 for release 1.2.1, against 31,000 planned
+     - r16, r17, r30
    * - Coverage leaves the binary16 zero-times-infinity case unreached, and two factor-unit branches that no user count reaches.
-     - lines 99.3%, branches 96.1%
-     - r16, r17
+     - lines 99.3%, branches 96.2% (96.1% in release 1.0)
+     - r16, r17, r30
    * - Mutants of the testbench survive. Three are proved equivalent by their unit alone. The block-level proofs now hold an unchanged copy of the RTL, but the eight survivors that need the block, and one of the factor unit, gave no answer within 600 s each and rest on arguments from reading the RTL. None showed a difference.
-     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20); 3 of 12 survivors proved. On release 1.1's RTL 29 of 30 and 15 of 20, with the same survivors
-     - r13, r16, r17, r18, r19
+     - 28 of 30 and 15 of 20 caught (seed 2: 28 of 30 and 17 of 20); 3 of 12 survivors proved. On release 1.1's RTL 29 of 30 and 15 of 20, with the same survivors, and on that of releases 1.1.1 and 1.2.1 28 of 30 and 15 of 20, with 27 besides
+     - r13, r16, r17, r18, r19, r30
+   * - Until the first pairing after a reset, a mismatch is decided from the two slot numbers alone, as in release 1.1, because no slot has been paired yet. A loss of 8 or more sample slots, or 9 or more response slots, before that first pairing discards the newer slots, and a slot can be paired with the slot 16 later on the other stream. The ``pairing`` run covers losses after a pairing only.
+     - losses of up to 7 sample or 8 response slots before the first pairing
+     - r29
+   * - The sign-off times the port budgets of release 1.2.1 at the fast corner from an output unit register behind the port registers' clock gate, so its port hold slack there holds a credit for the shared clock path that the hand-off SDC does not give (see Constraints).
+     - worst output hold +0.139 ns in the sign-off's timing, +0.125 ns counted from the hand-off's reference
+     - r29
    * - The probes from random power-up states are samples, and they preset the last synchroniser flop, because the simulators clear on the edge of the reset.
      - RTL 150 of 150, final netlist 11 of 11
      - r12, r16, r17
@@ -217,7 +255,7 @@ Each row is known and accepted in release 1.1, as it was in release 1.0. Release
 Hand-off views
 ==============
 
-The views of release 1.1 come from ``make mmse-handoff``, which builds, checks and collects them from the ECO layout in ``build/mmse/work/handoff/``, in the same way and with the same names as those of release 1.0 below. ``make`` builds every view of release 1.0 from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16, which the release run r17 rebuilt bit for bit.
+The views of release 1.1.1 come from ``make paired-mmse-handoff``, which builds, checks and collects them from the ECO layout in ``build/pairing/mmse/work/handoff/`` (``make paired-grade-handoff`` for release 1.2.1, into ``build/pairing/grade/work/handoff/``), in the same way and with the same names as those of release 1.0 below. ``make`` builds every view of release 1.0 from a clean checkout, and ``make handoff`` checks them (``make check-views`` and ``make check-sdc``) and copies them into ``build/handoff/`` with a ``SHA256SUMS`` file. Every view is written from the routed layout that the Makefile names in its ``FINAL_*`` variables, so a later stage that writes another database is named there alone. The figures below were measured on the layout of run r16, which the release run r17 rebuilt bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +292,7 @@ The SDCs in ``constraints/`` are the source. They count every port budget from t
 - A timer without ``-reference_pin`` can count the budgets from the clock instead by adding the reference's arrival at the corner that it times to every input and output delay.
 - The files keep the block's ``set_driving_cell`` and ``set_load`` and do not set the clock propagated. The chip's own timing session does that, as the sign-off does.
 
-``make check-sdc`` times each mode at each corner in a session of its own, once with the source SDC and once with the hand-off SDC, and fails unless the worst setup and hold slack agree, over all paths and over the input and output paths alone, within the reference register's offset from the mean arrival at that corner (stretched by a tenth for the 5% derates on its clock path). The sign-off reads one corner a session and takes the register nearest the mean at that corner, so a single reference register can't match both corners exactly. Its offset and the slack difference are printed by the check for each mode and corner. The check also fails if a hand-off SDC calls anything but an SDC command.
+``make check-sdc`` times each mode at each corner in a session of its own, once with the source SDC and once with the hand-off SDC, and fails unless the worst setup and hold slack agree, over all paths and over the input and output paths alone, within the reference register's offset from the mean arrival at that corner (stretched by a tenth for the 5% derates on its clock path). The sign-off reads one corner a session and takes the register nearest the mean at that corner, so a single reference register can't match both corners exactly. Its offset and the slack difference are printed by the check for each mode and corner. That register can sit behind a clock gate of port registers, as on release 1.2.1 at the fast corner (an output unit register, run r29), and the removal of common-path pessimism then credits the source constraints' port paths with the shared clock path, 14 ps of output hold slack there. Both sessions are therefore timed with that removal off, and the check fails as well if the hand-off's reference shares a clock gate with a port register, or if a hand-off SDC calls anything but an SDC command.
 
 Timing models
 -------------
