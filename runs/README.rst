@@ -248,7 +248,7 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 716,895 and 731,089
    * - r30
-     - make signoff of releases 1.1.1 and 1.2.1 from a clean checkout of fe0c1b9: exit 0 in 1 h 13 min, SIGNOFF PASS 30 and 30, every own check passing; the 1.0, 1.1 and 1.2 layouts bit for bit and the ECO layouts as r29
+     - make signoff of releases 1.1.1 and 1.2.1 from a clean checkout of fe0c1b9: exit 0 in 1 h 13 min, SIGNOFF PASS 30 and 30, every own check passing; the 1.0, 1.1 and 1.2 layouts bit for bit and the ECO layouts as r29; both ``--release`` runs PASS 31
      - +0.429 (1.1.1), +0.344 (1.2.1)
      - 0
      - +0.108, +0.101 (fast)

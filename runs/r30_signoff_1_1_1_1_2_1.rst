@@ -14,6 +14,13 @@ Verdicts
 
 The sign-offs took 1,312 s and 1,352 s. With ``--record`` the ``record`` check wrote 19 figures of each configuration into ``runs/signoff.csv``, which is committed from this run. The sign-off command reported version 1.6d.
 
+In the same clone after ``make signoff``, ``signoff run signoff/NAME.toml --release --out build/signoff/release_NAME`` of each configuration, one after the other, applied the release bars, with nothing open::
+
+   SIGNOFF PASS telluride_jd_mmse_paired: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS telluride_jd_122m88_paired: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 1,067 s and 887 s. Their notes say that they left out the kit's extra DRC rules, because the design has over 10,000 cells, and did not check density.
+
 Layouts
 =======
 
@@ -104,5 +111,5 @@ Figures
 Notes
 =====
 
-- The integration tables of 1.1.1 written in this run differ from those written in the r29 checkout from the same DEF by 1 ps in five clock entries and by 0.01 mW in the clock tree's power at full load. Those of this run are committed.
+- The integration tables of 1.1.1 written in this run differ from those written in the r29 checkout from the same DEF by 1 ps in a few clock entries and the port skew at the fast corner and by 0.01 mW in the clock tree's power at full load. Those of this run are committed.
 - The surviving mutants are 15 and 27 of the 30 and 90, 92, 97, 103 and 104 of the control 20 on both releases. Mutant 27, which release 1.1's draw caught, is the one that r13 argues equivalent.

@@ -4,7 +4,7 @@ Telluride-JD is the block-Fourier joint detector of one TD-SCDMA carrier in a ba
 
 ![Routed layout of release 1.1.1 with the cells of its pairing ECO circled (run r29)](runs/r29_pairing_marked.png)
 
-**Status: releases 1.1.1 (115 MHz) and 1.2.1 (122.88 MHz) are signed off in run r30 and made from commit fe0c1b9.** They mend the slot pairing of releases 1.1 and 1.2, which they replace. After a loss of 8 to 15 sample slots, or 9 to 15 response slots, in a row, releases 1.1 and 1.2 discard the newer slots, and a slot can then be detected with the responses of the slot 16 later, with no gap in the output numbers. Releases 1.1.1 and 1.2.1 discard the older slots after every loss of up to 15 slots. Release 1.0 has the same fault and is withdrawn. Release 1.1.1 with the loading at 0 gives its soft decisions bit for bit wherever 1.0 pairs its slots right, with the same pins and abstract, so it takes the place of 1.0 too. `signoff/pending` is empty.
+**Status: releases 1.1.1 (115 MHz) and 1.2.1 (122.88 MHz) are signed off in run r30 and made from commit fe0c1b9.** `make signoff` gave SIGNOFF PASS for both, and their `--release` runs passed with nothing open. They mend the slot pairing of releases 1.1 and 1.2, which they replace. After a loss of 8 to 15 sample slots, or 9 to 15 response slots, in a row, releases 1.1 and 1.2 discard the newer slots, and a slot can then be detected with the responses of the slot 16 later, with no gap in the output numbers. Releases 1.1.1 and 1.2.1 discard the older slots after every loss of up to 15 slots. Release 1.0 has the same fault and is withdrawn. Release 1.1.1 with the loading at 0 gives its soft decisions bit for bit wherever 1.0 pairs its slots right, with the same pins and abstract, so it takes the place of 1.0 too. `signoff/pending` is empty.
 
 The outline is the one that 53% utilization gave in run r02 and that the locked limits hold: a die of 2,161.44 x 1,451.52 um (3,137,373 um2) around a core of 2,141.28 x 1,428.84 um. Every release shares it, with the same pins, keep-out and supply stripes.
 
