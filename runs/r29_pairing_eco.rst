@@ -1,6 +1,6 @@
-====================================================
+=======================================================
 r29: the pairing ECO on the release 1.1 and 1.2 layouts
-====================================================
+=======================================================
 
 Releases 1.1 and 1.2 decide which of two mismatched slots to discard from the difference of their numbers alone (``responses_older = number_distance < 4'd8`` in the sequencer). That tells the older slot only while the two numbers are fewer than 8 apart. After a loss of 8 to 15 sample slots, or 9 to 15 response slots, the newer slots are discarded and a slot can be paired with the slot 16 later on the other stream, whose soft decisions are then wrong with no gap in the output numbers. Release 1.0 has the same rule. The mend keeps the number of the last paired slot (the load cycle of every pairing, disabled slots included) with a flag that reset clears, and discards the slot whose number is fewer steps ahead of it, an equal number counting as 16 steps. Before the first pairing after reset the old rule stands.
 
