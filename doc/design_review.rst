@@ -87,7 +87,7 @@ A second reading of the plan against the requirements, after the layout was sign
      - The detector alone is reset while slot N's second half arrives. The rest of N's samples is discarded, but N's response packet arrives whole and is paired with N + 1's samples, and the streams stay one slot apart for good, with plausible but wrong soft decisions.
      - serious
      - Both streams carry a 4-bit slot number, in the first sample beat and in configuration word 0. Slots pair only on equal numbers, and on a mismatch the older slot is discarded (interface, Pairing and hand-over).
-     - ``reset`` (both directions of mismatch), ``pairing`` (losses of 3 to 15 slots in a row on either stream)
+     - ``reset`` (both directions of mismatch), ``pairing`` (losses of 3 sample slots, 5 response slots and 8 to 15 slots in a row on each stream)
    * - 13
      - A disabled slot had no defined stream content. Its samples could hold the sample port for good, and a front end that sends no samples for a disabled slot would shift the pairing by one slot.
      - moderate

@@ -446,7 +446,7 @@ The change is made as an ECO on the routed databases of releases 1.1 and 1.2, wh
 Verification
 ============
 
-The testbench checks every port against the interface specification and every soft decision against the reference model, in fourteen runs. The sign-off's bench takes at most twelve runs, so two runs carry the sequence of another. The ``loading`` run, added with release 1.1, ends with the hand-over sequence of the ``handover`` run under three different loadings, and the ``pairing`` run, added with releases 1.1.1 and 1.2.1, resets the block after its losses of 3 to 15 slots on either stream and ends with the whole sequence of the ``malformed`` run. The sign-off runs them in place of ``handover`` and ``malformed``. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
+The testbench checks every port against the interface specification and every soft decision against the reference model, in fourteen runs. The sign-off's bench takes at most twelve runs, so two runs carry the sequence of another. The ``loading`` run, added with release 1.1, ends with the hand-over sequence of the ``handover`` run under three different loadings, and the ``pairing`` run, added with releases 1.1.1 and 1.2.1, starts with the whole sequence of the ``malformed`` run, resets the block and then makes losses of 3 sample slots, 5 response slots and 8 to 15 slots in a row on each stream. The sign-off runs them in place of ``handover`` and ``malformed``. Beside them, two probes start the block from random power-up states and run the ``edge`` test, which must pass from every start.
 
 .. list-table::
    :header-rows: 1

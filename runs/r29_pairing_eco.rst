@@ -17,7 +17,7 @@ On the mended RTL, ``+test=pairing``::
    [1588361] test pairing: 57 slots paired (4 disabled), 3300 output beats checked, 6 sample and 10 response slots dropped, 98 and 97 discarded
    BENCH PASS
 
-With the sequencer of release 1.1 in a copy, and the same model and testbench, the losses of 3 and 5 slots pass and the first loss of 8 sample slots fails::
+With the sequencer of release 1.1 in a copy, and the same model and testbench, the losses of 3 sample slots and 5 response slots pass and the first loss of 8 sample slots fails::
 
    [475747] response slot 13 discarded: the waiting sample slot is 5
    [475753] ERROR sample port reopened before its slot was paired

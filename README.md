@@ -41,7 +41,7 @@ The synthesized counts are those of each release's own synthesis of its RTL, whi
 Releases 1.1.1 and 1.2.1 change the slot pairing alone. When the numbers of the two waiting slots differ, the sequencer now discards the slot whose number is fewer steps ahead of the number of the last paired slot, which it keeps in a 4-bit register with a flag that reset clears. Before the first pairing after reset it keeps the rule of the two numbers alone (interface specification, Pairing and hand-over). The function is otherwise that of releases 1.1 and 1.2, and so are the pins, pin order, outline, keep-out, supply stripes, `slot_cycles` and the port timing. The change is made as a functional ECO on the routed databases of releases 1.1 and 1.2, in the way of release 1.1:
 
 - The sources of releases 1.0, 1.1 and 1.2 are unchanged, and `make` rebuilds their layouts bit for bit (`make check-release-1.0`, `check-release-1.1` and `check-release-1.2`, r30).
-- `eco/pairing.patch` changes the sequencer, the reference model's pairing rule and the testbench. Make applies it over the copies of release 1.1 and of the grade, in `build/pairing/mmse/src` and `build/pairing/grade/src`. The testbench's new `pairing` run loses 3, 5 and 8 to 15 slots in a row on each stream and checks that the slots that follow are processed with their own data and that the gap in the output numbers counts the loss. It fails on the sequencer of release 1.1 (r29).
+- `eco/pairing.patch` changes the sequencer, the reference model's pairing rule and the testbench. Make applies it over the copies of release 1.1 and of the grade, in `build/pairing/mmse/src` and `build/pairing/grade/src`. The testbench's new `pairing` run loses 3 sample slots, 5 response slots and 8 to 15 slots in a row on each stream and checks that the slots that follow are processed with their own data and that the gap in the output numbers counts the loss. It fails on the sequencer of release 1.1 (r29).
 - `eco/pairing.tcl` adds the logic of `eco/pairing_logic.sv`, synthesised alone (59 cells with 5 flops), to each routed database, in the copy of its release so that the release's own settings and constraints apply. The flops take the slot clock's existing leaves and join the scan chains where these are shortest. The stage lists every cell and net of the release that it touched, and that list is the `[frozen]` table's exceptions in `signoff/telluride_jd_mmse_paired.toml` and `signoff/telluride_jd_122m88_paired.toml`, which hold the locked limits of their releases (r29).
 - `mk/pairing.mk` builds both, and `make signoff` signs them off.
 
